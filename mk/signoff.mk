@@ -1,13 +1,24 @@
 # full sign-off: both levels to GDS, the command at each level, then the project's own checks
 # and the hand-off views. SIGNOFF_ARGS=--record writes the figures of a closing run.
 SIGNOFF_ARGS ?=
+SIGNOFF_MISSES := build/signoff_misses
 
-.PHONY: signoff
+# The lane's sign-off runs beside the top's flow, and the top's beside the views and checks,
+# so that each phase keeps about 14 cores busy.
+.PHONY: signoff signoff-lane signoff-top signoff-checks
 signoff:
-	$(MAKE) --no-print-directory lane-final lane-abstract top-final
-	@status=0; \
-	signoff run signoff/xpc_lane.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/xpc_top.toml -j 6 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_MISSES) && mkdir -p $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory -j 2 signoff-lane top-final
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
+	@if [ -n "$$(ls $(SIGNOFF_MISSES))" ]; then echo "make signoff: missed $$(ls $(SIGNOFF_MISSES) | tr '\n' ' ')"; exit 1; fi
+	@echo "make signoff: every step passed"
+
+signoff-lane: lane-final
+	signoff run signoff/xpc_lane.toml -j 6 $(SIGNOFF_ARGS) || touch $(SIGNOFF_MISSES)/xpc_lane
+
+signoff-top: top-final
+	signoff run signoff/xpc_top.toml -j 6 $(SIGNOFF_ARGS) || touch $(SIGNOFF_MISSES)/xpc_top
+
+signoff-checks: top-final
+	$(MAKE) --no-print-directory views || touch $(SIGNOFF_MISSES)/views
+	$(MAKE) --no-print-directory checks || touch $(SIGNOFF_MISSES)/checks

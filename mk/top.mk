@@ -76,20 +76,37 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) do-finish do-gds
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+# The last violations are mended on the routed database, in a flow variant of its own, so that
+# the routed database stays as the flow built it and the ECO can be run again on it.
+TOP_RESULTS := $(TOP_WORK)/results/asap7/xpc_top/base
+TOP_ECO := $(TOP_WORK)/results/asap7/xpc_top/eco
+TOP_INPUTS_eco = flow/xpc_top/eco.tcl
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sha256
+	@mkdir -p $(TOP_ECO)
+	for kind in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO)/6_0_eco_source.$$kind || exit 1; done
+	cp $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO)/
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xpc_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_ECO)/6_0_eco_source.sdc $(TOP_ECO)/5_route.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-routed top-final
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
-top-final: $(TOP_STAMPS)/final.done
+top-routed: $(TOP_STAMPS)/final.done
+top-final: $(TOP_STAMPS)/eco.done
 
 # slack, clock arrivals and threshold voltages of one stage (4_cts, 5_1_grt, 6_final)
 TOP_REPORT_STAGE ?= 6_final
+TOP_REPORT_VARIANT ?= eco
 .PHONY: top-report
 top-report:
-	REPORT_STAGE=$(TOP_REPORT_STAGE) $(TOP_ORFS) run RUN_SCRIPT=flow/xpc_top/report_stage.tcl \
+	REPORT_STAGE=$(TOP_REPORT_STAGE) $(TOP_ORFS) FLOW_VARIANT=$(TOP_REPORT_VARIANT) run RUN_SCRIPT=flow/xpc_top/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=report_$(TOP_REPORT_STAGE)
 
 # pictures of the placed and the routed top for the documents
@@ -97,8 +114,8 @@ runs/xpc_top_place.png: $(TOP_STAMPS)/place.done flow/xpc_top/picture.tcl
 	PICTURE=$@ PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=flow/xpc_top/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture OPENROAD_CMD='$$(OPENROAD_EXE) -gui -no_init'
 
-runs/xpc_top.png: $(TOP_STAMPS)/final.done flow/xpc_top/picture.tcl
-	PICTURE=$@ PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=flow/xpc_top/picture.tcl \
+runs/xpc_top.png: $(TOP_STAMPS)/eco.done flow/xpc_top/picture.tcl
+	PICTURE=$@ PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xpc_top/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture_final OPENROAD_CMD='$$(OPENROAD_EXE) -gui -no_init'
 	convert $@ -colors 16 $@
 

@@ -28,6 +28,28 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $views
 write_timing_model -library_name xpc_lane_$corner $views/xpc_lane_$corner.lib
 
+# The model carries no slew limit of its own, so neither the top's repair nor its sign-off would
+# see a long top wire into or out of a lane. Each pin is given the cells' limit: an input less the
+# slew that the lane's own wire from the pin to its first cells adds, an output as it stands.
+set cell_limit 320.0
+set allowance 0.0
+foreach port [get_ports -filter "direction == input"] {
+  foreach load [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"] {
+    set allowance [expr {max($allowance, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+  }
+}
+set input_limit [expr {floor($cell_limit - $allowance)}]
+utl::report [format "Pin slew limits: inputs %.0f ps (the lane's wire adds up to %.1f ps), outputs %.0f ps" \
+  $input_limit $allowance $cell_limit]
+set model [open $views/xpc_lane_$corner.lib]
+set text [read $model]
+close $model
+set text [regsub -all {(\n\s*pin\("[^"]+"\) \{\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $input_limit;"]
+set text [regsub -all {(\n\s*pin\("[^"]+"\) \{\n(\s*)direction : output;)} $text "\\1\n\\2max_transition : $cell_limit;"]
+set model [open $views/xpc_lane_$corner.lib w]
+puts -nonewline $model $text
+close $model
+
 # Mean arrival of each clock at the registers, from the clock pin. The top balances its taps
 # against this, since the model's shortest and longest clock paths say nothing of the mean.
 source /opt/signoff/sdc.tcl
