@@ -613,8 +613,8 @@ The lane's budgets are the project's own and hold in all eight contexts, both or
      - about 0.3 ns per link
      - 4.47 ns allowed at the input and 4.97 ns at the output, about 0.2 ns needed
    * - ``scan_in[3:0]``, ``scan_out[3:0]`` in ``func``
-     - input 400 ps, output 500 ps
-     - the next chain's first flip-flop
+     - input 650 ps, output 500 ps
+     - the previous lane's last flip-flop and the wire between the lanes
      - the chain's first and last flip-flops, next to the pins
    * - every port in ``shift``
      - input 5.5 ns, output 5 ns
@@ -626,6 +626,8 @@ The symbol and error inputs are driven from the row's S2 bank or error register 
 The DAC output budget is the top's 450 ps plus 150 ps for the strip buffer and its 3 µm of wire. At SS with derate a BUFx4 takes 62 to 69 ps and a BUFx6f 39 to 46 ps, so either fits with margin. Inside, P5 lies in the 11.5 µm DAC strip next to its pin and needs about 130 ps of the 370 ps left.
 
 The ring and scan ports are registered at the node or chain end, so both sides need well under a nanosecond. A hop from one lane to the next adds one lane's output budget and the next lane's input budget, 10.5 ns against the 10 ns period, so the 0.5 ns left covers the wire between the partitions. Lane 7's ring output reaches the root's ``ring_out`` register in the north strip through about 500 µm, which the top's own timing covers.
+
+The functional mode times the shift hops between lanes at the core clock. Such a hop passes the previous lane's output budget of 500 ps and the repeated wire of up to 150 ps between the partitions, so the chain inputs have 650 ps. Inside, the first flip-flop of each chain sits behind two buffers next to the pin and needs about 110 ps and its setup. The flow's own constraints keep the earlier 400 ps, which leaves the inside more room than sign-off does. That budget of 400 ps was exceeded by up to 161.8 ps at the hops in the flat timing of runs 009 and 012, because an output and an input budget of 900 ps together cannot span a 1 ns hop.
 
 Power
 -----

@@ -45,12 +45,12 @@ name = ["ring_out_*"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
-# The functional SDC gives the scan ports the same budgets as the flow, which times the
-# lane-to-lane shift hops at the core clock.
+# The functional SDC times the lane-to-lane shift hops at the core clock. A hop's input
+# budget is the previous lane's output budget and the repeated wire between the two.
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]

@@ -117,11 +117,16 @@ if {[dict size $loads] > 0} {
       insert_buffer -buffer_cell $repeater_cell -load_pins $targets \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
-      set inst [$block findInst $name]
-      lappend inserted $inst
-      set targets [get_pins $name/A]
+      set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] \
+        -filter "direction == output"]]
+      lappend inserted [$block findInst [get_full_name $repeater]]
+      set targets [get_pins -of_objects $repeater -filter "direction == input"]
     }
-    utl::report [format "%s: %d repeater(s) over a span of %.1f um" $net $count [expr {$span / double($dbu)}]]
+    set sites [lmap inst [lrange $inserted end-[expr {$count - 1}] end] {
+      lassign [$inst getLocation] x y
+      format "(%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    }]
+    utl::report [format "%s: %d repeater(s) over a span of %.1f um at %s" $net $count [expr {$span / double($dbu)}] [join $sites]]
   }
   utl::report "Repeaters inserted: [llength $inserted]"
 
