@@ -22,7 +22,7 @@ LANE_INPUTS_synth = $(LANE_CONFIG) flow/xpc_lane/files.mk $(LANE_RTL) $(LANE_SDC
 LANE_INPUTS_floorplan = $(addprefix flow/xpc_lane/, outline.tcl pins.tcl macros.tcl pdn.tcl) flow/common/scan_flops.tcl
 LANE_INPUTS_place = $(addprefix flow/xpc_lane/, scan_chains.tcl report_place.tcl)
 LANE_INPUTS_later = $(LANE_CONFIG) $(addprefix flow/xpc_lane/, cts_prepare.tcl cts_repair.tcl scan_reorder.tcl)
-LANE_INPUTS_eco = flow/xpc_lane/eco.tcl
+LANE_INPUTS_eco = $(addprefix flow/xpc_lane/, eco_clock.tcl port_skew.tcl eco.tcl)
 
 # A stamp holds the hashes of a stage's inputs and the flow's command line, and is rewritten
 # only when they change, so its date moves with the content and not with a checkout.
@@ -69,7 +69,8 @@ $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/final.done $(LANE_STAMPS)/eco.sha256
 	@mkdir -p $(LANE_ECO)
 	for kind in odb sdc spef; do cp $(LANE_RESULTS)/6_final.$$kind $(LANE_ECO)/6_0_eco_source.$$kind || exit 1; done
 	cp $(LANE_RESULTS)/1_synth.sdc $(LANE_ECO)/
-	$(LANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xpc_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(LANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xpc_lane/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock
+	$(LANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xpc_lane/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	cp $(LANE_ECO)/6_0_eco_source.sdc $(LANE_ECO)/5_route.sdc
 	$(LANE_ORFS) FLOW_VARIANT=eco do-finish do-gds
 	@touch $@

@@ -11,9 +11,9 @@ foreach path_end [find_timing_paths -from [get_ports {sym_* err_in* scan_in*}] -
 }
 foreach path_end [find_timing_paths -to [get_ports {dac_code* scan_out*}] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1] {
-  set start [get_property $path_end startpoint]
-  if {![get_property $start is_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+  set startpoint [get_property $path_end startpoint]
+  if {![get_property $startpoint is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $startpoint]] 1
   }
 }
 
@@ -72,7 +72,9 @@ set offsets [port_offsets $port_registers]
 report_window $offsets before
 
 # leaves whose port registers lie early at either corner
-set early_limit 10.0
+# The limit is below the 12 ps aim because the delayed registers move the mean up by about
+# 2 ps, and rerouting the leaf's feeding net moves its siblings by a picosecond or two.
+set early_limit 7.0
 set leaves {}
 dict for {leaf corners} $offsets {
   dict for {corner values} $corners {
@@ -142,20 +144,21 @@ foreach leaf $leaves {
   }
 }
 
-# The mean moves with the delayed registers, so the cells are chosen twice, the second time
-# about the mean that the first choice gave.
-set shift {}
+# The delayed registers move the mean, so the cells are chosen twice, the second time about
+# the mean that the first choice gives.
+set register_count [dict size [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]
+set shift [dict map {corner values} [dict get $offsets [lindex $leaves 0]] {expr {0.0}}]
 foreach pass {1 2} {
   set choice {}
-  foreach leaf $leaves buffer $inserted {
+  set moved [dict map {corner value} $shift {expr {0.0}}]
+  foreach leaf $leaves {
     set best ""
     set best_error 0.0
     dict for {name corners} [dict get $delays $leaf] {
       set error 0.0
       dict for {corner delay} $corners {
-        set move [expr {[dict exists $shift $corner] ? [dict get $shift $corner] : 0.0}]
         foreach value [dict get $offsets $leaf $corner] {
-          set error [expr {max($error, abs($value + $delay - $move))}]
+          set error [expr {max($error, abs($value + $delay - [dict get $shift $corner]))}]
         }
       }
       if {$best eq "" || $error < $best_error} {
@@ -163,23 +166,16 @@ foreach pass {1 2} {
         set best_error $error
       }
     }
-    $buffer swapMaster [$db findMaster $best]
     dict set choice $leaf $best
-  }
-
-  # the mean's move, read from a leaf whose registers were not delayed
-  set after [port_offsets $port_registers]
-  set reference ""
-  dict for {leaf corners} $offsets {
-    if {[lsearch -exact $leaves $leaf] < 0} {
-      set reference $leaf
-      break
+    set loads [llength [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction == input"]]
+    dict for {corner delay} [dict get $delays $leaf $best] {
+      dict set moved $corner [expr {[dict get $moved $corner] + $loads * $delay / $register_count}]
     }
   }
-  dict for {corner values} [dict get $offsets $reference] {
-    set moved [expr {[lindex $values 0] - [lindex [dict get $after $reference $corner] 0]}]
-    dict set shift $corner $moved
-  }
+  set shift $moved
+}
+foreach leaf $leaves buffer $inserted {
+  $buffer swapMaster [$db findMaster [dict get $choice $leaf]]
 }
 dict for {leaf name} $choice {
   set ranges {}
@@ -189,7 +185,6 @@ dict for {leaf name} $choice {
   }
   utl::report "Ahead of $leaf: $name, [join $ranges {, }]"
 }
-report_window $after "estimated after"
 
 # only the new delay cells may move
 set unchanged {}

@@ -1,12 +1,170 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_source.odb 6_0_eco_source.sdc
 
+# The SDC's reference register for the mean clock arrival is chosen on the timing at hand, so
+# the parasitics are read before it, and again after its loads.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_source.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_source.spef
 }
 set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set changed {}
+
+utl::report [format "Before the ECO: setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+# global routing follows every change from here
+remove_fillers
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+
+# The taps were balanced on placement parasitics, and extraction moves each branch's registers
+# by up to 15 ps against the lanes' registers. The last delay cell of each branch's chain is
+# sized again on the extracted parasitics, for the least distance of the branch's port registers
+# from the lanes' registers at either corner.
+set lane_insertion {}
+foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
+  set stream [open [file rootname [lsearch -inline -glob $files *xpc_lane_*.lib]]_arrival.txt]
+  foreach {clock seconds} [read $stream] {
+    dict set lane_insertion $clock $corner $seconds
+  }
+  close $stream
+}
+
+proc arrival {pin clock corner} {
+  dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner
+}
+
+proc lane_mean {clock} {
+  global lane_insertion
+  sta::worst_slack_cmd max
+  set means {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach pin [get_pins u_lane*/$clock] {
+      set sum [expr {$sum + [arrival $pin $clock $corner] + [dict get $lane_insertion $clock $corner]}]
+    }
+    dict set means $corner [expr {$sum / 8}]
+  }
+  return $means
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|HB|INV|CKINV)} [get_property $cell ref_name]]} {
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {[llength $output]} {
+        lappend sinks {*}[clock_sinks $output]
+      }
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# worst distance in seconds of the given clock pins from the lanes' registers, at either corner
+proc branch_error {pins clock} {
+  set reference [lane_mean $clock]
+  set worst 0.0
+  foreach pin $pins {
+    foreach corner {slow fast} {
+      set worst [expr {max($worst, abs([arrival $pin $clock $corner] - [dict get $reference $corner]))}]
+    }
+  }
+  return $worst
+}
+
+# spine registers at the block's ports and at the lanes' pins
+proc add_registers {point args} {
+  global port_registers
+  foreach path_end [find_timing_paths {*}$args -path_delay max -group_path_count 100000] {
+    set pin [get_property $path_end $point]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+set port_registers {}
+add_registers endpoint -from [get_ports {sym_* err_data* rxd_in* scan_in* ring_in_*}]
+add_registers endpoint -through [get_pins {u_lane*/dac_code* u_lane*/ring_out_* u_lane*/scan_out*}]
+add_registers startpoint -to [get_ports {rxd_out* scan_out* ring_out_*}]
+add_registers startpoint -through [get_pins {u_lane*/sym_* u_lane*/err_in* u_lane*/ring_in_* u_lane*/scan_in*}]
+
+set chain_ends {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk|ring_clk)_([a-z0-9]+)_delay_([0-9]+)$} [$inst getName] -> clock branch index]} {
+    if {![dict exists $chain_ends $clock $branch] || $index > [lindex [dict get $chain_ends $clock $branch] 0]} {
+      dict set chain_ends $clock $branch [list $index $inst]
+    }
+  }
+}
+
+set trim_masters [lmap name $::env(CLOCK_TRIM_CELLS) {[ord::get_db] findMaster $name}]
+dict for {clock branches} $chain_ends {
+  dict for {branch end} $branches {
+    set last [lindex $end 1]
+    set pins [lmap pin [clock_sinks [get_nets ${clock}_$branch]] {
+      expr {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] ? $pin : [continue]}
+    }]
+    if {![llength $pins]} continue
+    # the chains were made dont_touch in the flow, so that repair left them alone
+    $last setDoNotTouch 0
+    set original [$last getMaster]
+    set best [list [branch_error $pins $clock] $original]
+    set before [lindex $best 0]
+    foreach master $trim_masters {
+      if {[$master getHeight] != [$original getHeight]} continue
+      $last swapMaster $master
+      set error [branch_error $pins $clock]
+      if {$error < [lindex $best 0] - 1e-12} {
+        set best [list $error $master]
+      }
+    }
+    $last swapMaster [lindex $best 1]
+    $last setDoNotTouch 1
+    if {[lindex $best 1] ne $original} {
+      lappend changed $last
+    }
+    utl::report [format "%s branch %s: %d port registers within %.1f ps of the lanes' registers with %s, %.1f ps with %s" \
+      $clock $branch [llength $pins] [expr {[lindex $best 0] * 1e12}] [[lindex $best 1] getName] \
+      [expr {$before * 1e12}] [$original getName]]
+  }
+}
+
+# Flat timing across both levels reads hold a few picoseconds worse than the top alone, so every
+# hold endpoint is brought to this margin (ps), where setup allows.
+set hold_margin 4.0
+set setup_reserve 60.0
+set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+set hold_targets {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {[get_property $pin is_port]} continue
+  set name [get_full_name $pin]
+  set setup [get_property $pin slack_max]
+  if {$setup < $setup_reserve} {
+    utl::warn FLW 961 "Hold at $name left as it is: setup slack [format %.1f $setup] ps"
+    continue
+  }
+  lappend hold_targets $name
+}
+utl::report "Hold endpoints to mend: [llength $hold_targets]"
 
 # Repair before routing sees the wires by their estimated capacitance, which leaves out coupling,
 # so a long spine wire can come out over the slew limit once extracted. Every input pin whose
@@ -16,9 +174,6 @@ set slew_limit 320.0
 set slew_share 0.9
 set longest_span 100.0
 set repeater_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_R] 0]
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # A repeater goes on the straight line from driver to load, moved sideways out of any lane and
 # into the spine or the strip beside it, where the spine's wires run.
@@ -73,24 +228,26 @@ foreach pin [get_pins * -filter "direction == input"] {
 utl::report [format "Nets with a load over %.0f ps at the slow corner: %d" $threshold [dict size $loads]]
 
 set inserted {}
-if {[dict size $loads] > 0} {
-  remove_fillers
-  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
-  } else {
-    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  }
-  global_route -start_incremental
-
-  # only the repeaters may move
+if {[dict size $loads] > 0 || [llength $hold_targets] > 0 || [llength $changed] > 0} {
+  # only new and resized cells may move
   set unchanged {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
     }
   }
+
+  set slew_loads [concat {*}[dict values $loads]]
+  foreach name $hold_targets {
+    if {[lsearch -exact $slew_loads $name] >= 0} continue
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -buffer_name eco_hold_[llength $inserted] -net_name eco_hold_net_[llength $inserted]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    lappend inserted [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  }
+  utl::report "Delay cells inserted: [llength $inserted]"
 
   dict for {net names} $loads {
     set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
@@ -128,15 +285,15 @@ if {[dict size $loads] > 0} {
     }]
     utl::report [format "%s: %d repeater(s) over a span of %.1f um at %s" $net $count [expr {$span / double($dbu)}] [join $sites]]
   }
-  utl::report "Repeaters inserted: [llength $inserted]"
+  utl::report "Cells inserted: [llength $inserted]"
 
   detailed_placement
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
 
-  # wires of every net that a repeater touches are routed again
-  foreach inst $inserted {
+  # wires of every net that a new or resized cell touches are routed again
+  foreach inst [concat $changed $inserted] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -162,10 +319,12 @@ if {[dict size $loads] > 0} {
     utl::warn FLW 952 "Routing again with the wires of [$net getName] removed"
     odb::dbWire_destroy [$net getWire]
   }
-
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
+} else {
+  global_route -end_incremental
 }
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
