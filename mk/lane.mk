@@ -11,7 +11,9 @@ include flow/xpc_lane/files.mk
 # The platform sets DONT_USE_CELLS with '=', after the design's config, so only the command line
 # can add DFFHQx4, which has no scan twin.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_CONFIG) \
+# The flow's stage targets are not ordered among themselves, so it runs one job at a time
+# under the parallel phases of make signoff.
+LANE_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_CONFIG) \
   WORK_HOME=$(LANE_WORK) NUM_CORES=6 DONT_USE_CELLS='$(LANE_DONT_USE)'
 
 # Synthesis maps to RVT alone, so that LVT and SLVT enter only by repair, where timing needs them.

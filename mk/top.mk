@@ -11,7 +11,9 @@ include flow/xpc_top/files.mk
 # can add DFFHQx4, which has no scan twin. Synthesis maps to RVT alone, so that LVT and SLVT enter
 # only by repair.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+# The flow's stage targets are not ordered among themselves, so it runs one job at a time
+# under the parallel phases of make signoff.
+TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(TOP_LANE_VIEWS) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_SYNTH_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL'
 
