@@ -110,6 +110,22 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 0
      - 0 router violations
      - 2,306 (spine)
+   * - 013
+     - lane
+     - ECO on the routed lane of run 009 with the port-register delay cells, whole sign-off
+     - +34.3 / 0 (sign-off)
+     - +4.1 (sign-off)
+     - 0
+     - sign-off's sample passed
+     - 2,462
+   * - 013
+     - top
+     - rebuilt on the lane of run 009 with pin slew limits, ECO on the routed database, not judged
+     - +11.8 / 0 (flow SPEF, before the ECO)
+     - +3.6 (flow SPEF, before the ECO)
+     - 0
+     - 0 router violations after the ECO
+     - not recorded
    * - flat
      - both
      - ``make check-flat-timing`` on runs 009 and 012
