@@ -106,45 +106,116 @@ add_registers endpoint -through [get_pins {u_lane*/dac_code* u_lane*/ring_out_* 
 add_registers startpoint -to [get_ports {rxd_out* scan_out* ring_out_*}]
 add_registers startpoint -through [get_pins {u_lane*/sym_* u_lane*/err_in* u_lane*/ring_in_* u_lane*/scan_in*}]
 
-set chain_ends {}
+set chains {}
 foreach inst [$block getInsts] {
   if {[regexp {^(clk|ring_clk)_([a-z0-9]+)_delay_([0-9]+)$} [$inst getName] -> clock branch index]} {
-    if {![dict exists $chain_ends $clock $branch] || $index > [lindex [dict get $chain_ends $clock $branch] 0]} {
-      dict set chain_ends $clock $branch [list $index $inst]
-    }
+    dict lappend chains "$clock $branch" [list $index $inst]
   }
 }
-
 set trim_masters [lmap name $::env(CLOCK_TRIM_CELLS) {[ord::get_db] findMaster $name}]
-dict for {clock branches} $chain_ends {
-  dict for {branch end} $branches {
-    set last [lindex $end 1]
-    set pins [lmap pin [clock_sinks [get_nets ${clock}_$branch]] {
-      expr {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] ? $pin : [continue]}
-    }]
-    if {![llength $pins]} continue
-    # the chains were made dont_touch in the flow, so that repair left them alone
-    $last setDoNotTouch 0
-    set original [$last getMaster]
-    set best [list [branch_error $pins $clock] $original]
-    set before [lindex $best 0]
-    foreach master $trim_masters {
-      if {[$master getHeight] != [$original getHeight]} continue
-      $last swapMaster $master
-      set error [branch_error $pins $clock]
-      if {$error < [lindex $best 0] - 1e-12} {
-        set best [list $error $master]
+
+# the master of one chain cell that brings the branch nearest the lanes' registers
+proc trim_cell {cell pins clock best} {
+  global trim_masters
+  set keep [$cell getMaster]
+  foreach master $trim_masters {
+    $cell swapMaster $master
+    set error [branch_error $pins $clock]
+    if {$error < $best - 1e-13} {
+      set best $error
+      set keep $master
+    }
+  }
+  $cell swapMaster $keep
+  return $best
+}
+
+# a new chain cell between two others, in the fence of the first
+proc add_chain_cell {first second name} {
+  global block
+  set inner [[$second findITerm A] getNet]
+  set inst [odb::dbInst_create $block [$second getMaster] $name]
+  lassign [$second getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {[$first getGroup] ne "NULL"} {
+    [$first getGroup] addInst $inst
+  }
+  [$second findITerm A] disconnect
+  [$inst findITerm A] connect $inner
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  [$second findITerm A] connect $net
+  return $inst
+}
+
+proc remove_chain_cell {inst second} {
+  set inner [[$inst findITerm A] getNet]
+  set net [[$inst findITerm Y] getNet]
+  [$second findITerm A] disconnect
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  [$second findITerm A] connect $inner
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Each chain's last two cells are sized twice in turn. A branch still off by more than this (s)
+# gets one more cell ahead of its last, kept where it helps.
+set branch_limit 10e-12
+dict for {key entries} $chains {
+  lassign $key clock branch
+  set cells [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+  set pins [lmap pin [clock_sinks [get_nets ${clock}_$branch]] {
+    expr {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] ? $pin : [continue]}
+  }]
+  if {![llength $pins]} continue
+
+  # the chains were made dont_touch in the flow, so that repair left them alone
+  foreach cell $cells {
+    $cell setDoNotTouch 0
+  }
+  set masters [lmap cell $cells {$cell getMaster}]
+  set before [branch_error $pins $clock]
+  set best $before
+  foreach pass {1 2} {
+    foreach cell [lrange $cells end-1 end] {
+      set best [trim_cell $cell $pins $clock $best]
+    }
+  }
+
+  if {$best > $branch_limit && [llength $cells] > 1} {
+    set kept [lmap cell $cells {$cell getMaster}]
+    set extra [add_chain_cell [lindex $cells end-1] [lindex $cells end] ${clock}_${branch}_delay_eco]
+    set with [trim_cell $extra $pins $clock 1.0]
+    foreach pass {1 2} {
+      foreach cell [list $extra [lindex $cells end]] {
+        set with [trim_cell $cell $pins $clock $with]
       }
     }
-    $last swapMaster [lindex $best 1]
-    $last setDoNotTouch 1
-    if {[lindex $best 1] ne $original} {
-      lappend changed $last
+    if {$with < $best - 1e-12} {
+      set best $with
+      lappend changed $extra
+      set cells [linsert $cells end-1 $extra]
+      set masters [linsert $masters end-1 ""]
+    } else {
+      remove_chain_cell $extra [lindex $cells end]
+      foreach cell $cells master $kept {
+        $cell swapMaster $master
+      }
     }
-    utl::report [format "%s branch %s: %d port registers within %.1f ps of the lanes' registers with %s, %.1f ps with %s" \
-      $clock $branch [llength $pins] [expr {[lindex $best 0] * 1e12}] [[lindex $best 1] getName] \
-      [expr {$before * 1e12}] [$original getName]]
   }
+
+  foreach cell $cells master $masters {
+    $cell setDoNotTouch 1
+    if {$master ne "" && [$cell getMaster] ne $master} {
+      lappend changed $cell
+    }
+  }
+  utl::report [format "%s branch %s: %d port registers within %.1f ps of the lanes' registers with %s, %.1f ps before" \
+    $clock $branch [llength $pins] [expr {$best * 1e12}] [join [lmap cell $cells {[$cell getMaster] getName}]] \
+    [expr {$before * 1e12}]]
 }
 
 # Flat timing across both levels reads hold a few picoseconds worse than the top alone, so every
