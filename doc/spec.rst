@@ -493,6 +493,8 @@ Port budgets at both levels count from the mean clock arrival at the registers o
 
 With the structure above, the lanes' clock pins are reached within 12.9 ps of each other at SS (370.4 to 383.3 ps), and the mean arrival at the lanes' registers is 5.2 ps ahead of the spine's at SS and 3.3 ps behind it at FF (flow report of run 012). The insertion delay at the spine's registers is 700.9 ps at SS and 389.2 ps at FF. The stock tree of runs 007 and 008 had reached the lanes of rows 0 and 3 about 100 ps after those of rows 1 and 2, with 647.0 ps at SS. The window is still missed at SS, mainly inside the lanes, whose register tree is not balanced along the DAC edge.
 
+The taps are balanced on placement parasitics, and extraction of the routed top moves the branches by up to 25.5 ps against the lanes' registers (run 014: north strip 25.5 ps, row 1 20.5 ps, row 0 18.1 ps, south strip 17.0 ps). The top's ECO therefore sizes the last two cells of each branch's delay chain again on extracted parasitics, in turn and twice, for the least distance of the branch's port registers from the lanes' registers at SS and FF. A branch still more than 10 ps off gets one more delay cell ahead of the last where that helps, as row 0 and row 1 did. In run 014 every branch then lies within 10.0 ps, measured in the ECO's session before its nets are routed again.
+
 Matching every branch to the strips does not shorten the insertion delay, so the input port registers still need hold delay for the 5% derate on their clock path. The tree is kept short and matched rather than fast at one end (Design review, R16). After the stock tree the top's hold repair inserted 2,095 delay cells, 2,090 of them HB4xp67 (run 007). Hold is now repaired with HB1xp67 to HB3xp67 only, because HB4xp67 adds about 40 ps at FF against a typical need of 25 ps and costs about 110 ps of setup at SS.
 
 A trunk rooted at one end of the spine cannot meet the window at both corners. The port registers of the north and south strips are about 620 µm apart along the spine. On M5 the RC part of a repeated wire is about 17 ps per 100 µm (0.5 × 19.3 Ω/µm × 0.172 fF/µm × (100 µm)², from the platform's layer RC), which is about 105 ps over that distance and does not change with corner. Buffer delay at FF is about half of its SS value (BUFx4 at 11.5 fF, 25 ps against 50 ps). A trunk balanced at SS by buffers on its short branches is therefore off by about 55 ps at FF, and by more on lower layers (planning estimates).

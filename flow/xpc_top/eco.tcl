@@ -207,9 +207,12 @@ dict for {key entries} $chains {
     }
   }
 
+  # An added cell stays free, since global_connect passes over cells that are dont_touch and
+  # would leave its supply pins open.
   foreach cell $cells master $masters {
+    if {$master eq ""} continue
     $cell setDoNotTouch 1
-    if {$master ne "" && [$cell getMaster] ne $master} {
+    if {[$cell getMaster] ne $master} {
       lappend changed $cell
     }
   }

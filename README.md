@@ -69,8 +69,8 @@ The project's own checks cover what `signoff` does not measure: a four-state Ica
 |---|---|
 | `bash .ci/run` | The test command of CI. It runs `make ci`. |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its constraint gate and its floorplan and scan check, and `signoff run --early` at both levels. Ends with a line of passed and failed steps. |
-| `make signoff` | Both levels to GDS, `signoff run` at both levels, `make checks` and `make views`. It takes hours. `SIGNOFF_ARGS=--record` writes the figures of a closing run. |
+| `make signoff` | Both levels to GDS with their ECO stages, `signoff run` at both levels, `make views` and `make checks`, in two phases of two jobs each (the lane's sign-off beside the top's flow, the top's sign-off beside the views and checks). It takes about two and a half hours from an empty `build/` and ends with a line that names every step missed. `SIGNOFF_ARGS=--record` writes the figures of a closing run. |
 | `make views`, `make views-case` | The hand-off views of both levels and the flat timing reports in `build/views`, each read back once, and the read-back on its bad inputs, which must fail. |
 | `make checks`, `make check-cases` | The project's own checks, and each check on its bad input, which must fail. |
-| `make lane-place`, `make lane-final`, `make lane-abstract` | The lane through placement, to GDS with its ECO on the routed database, and its LEF, Liberty and mean clock arrival for the top. |
-| `make top-place`, `make top-final` | The top through placement and to GDS. |
+| `make lane-place`, `make lane-final`, `make lane-abstract` | The lane through placement, to GDS with its ECO on the routed database (port-register clock delay cells, then hold), and its LEF, Liberty with pin slew limits and mean clock arrival for the top. |
+| `make top-place`, `make top-routed`, `make top-final` | The top through placement, through routing, and to GDS with its ECO on the routed database (branch delay cells, hold, repeaters on long wires). |
