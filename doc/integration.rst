@@ -131,9 +131,9 @@ Clocks
 
 ``clk`` and ``ring_clk`` enter on the west edge, level with the channel between rows 1 and 2. Each runs along that channel to a branch point at the middle of the spine, from where matched branches reach a tap at each row and the north and south strips (Specification, *Clock distribution*). The registers of the spine are balanced against the lanes' registers, whose insertion delay the partition's views carry.
 
-Port budgets count from the mean clock arrival at the block's registers, and the Liberty timing model of the top includes that insertion delay. It is 700.9 ps at SS and 389.2 ps at FF at the spine's registers (flow report of run 012). A chip clock that is balanced to this block should be balanced to the mean arrival of its Liberty view.
+Port budgets count from the mean clock arrival at the block's registers, and the Liberty timing model of the top includes that insertion delay. It is 704.0 ps at SS and 396.2 ps at FF on average over the block's 28,235 registers on ``clk`` (flat timing of run 014). A chip clock that is balanced to this block should be balanced to the mean arrival of its Liberty view.
 
-The registers on port paths sit within 30 ps of their clock's mean arrival, at SS and at FF, across both levels. Flat timing of run 012 with the lane of run 009 measures up to 46.0 ps at SS and 21.4 ps at FF. The miss at SS stands in the pending list: the lane's port registers at its DAC edge spread 39.3 ps about the lane's mean.
+The registers on port paths sit within 30 ps of their clock's mean arrival, at SS and at FF, across both levels. Flat timing of run 014 measures 13.0 ps at SS and 15.0 ps at FF for ``clk``, and 14.8 ps and 11.5 ps for ``ring_clk``. The top's own share of 12 ps is exceeded by ``ring_clk`` at SS (14.8 ps at the ring root's output register in the north strip), which stands in the pending list.
 
 Resets
 ------

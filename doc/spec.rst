@@ -463,7 +463,7 @@ Lane partition
 * The placer puts the history in bands of one register bit, so that each bit's 128-input read tree stays short, and each row's clock leaf then crosses the bands. Gathering each row into a slot of its own stretched every read tree over the history and missed setup by 272 ps at placement, and splitting the leaves by height moved the history's clocks ahead of the register tree and broke hold on its scan hops, so both were dropped (run 009). The leaves stay as the tree builder draws them.
 * The tree builder balances its leaves on placement parasitics, which put the port registers within 23.6 ps of the mean, and extraction of the routed lane spreads them from -39.3 to +12.9 ps at SS (run 009). The lane's ECO therefore works on extracted parasitics. Ahead of each leaf buffer whose port registers lie more than 7 ps early at SS or FF it puts one delay cell, chosen among BUFx2 to BUFx8 and HB1xp67 to HB4xp67 in three thresholds for the least distance of that leaf's port registers from the mean at both corners (37 leaves, run 013). The limit is below the share, because the rerouted net that feeds a leaf moves its registers by a few picoseconds. The lane is then extracted again, and hold is mended on the new parasitics.
 
-The lane's insertion delay, the mean arrival at its registers, was 328.3 ps for ``clk`` and 147.4 ps for ``ring_clk`` at SS, and 173.6 ps and 82.0 ps at FF (run 009, after the ECO). The lane's port registers lie up to 39.3 ps from the mean at SS and 17.8 ps at FF, over the lane's 18 ps share at SS, because the register tree is not balanced along the 145 µm DAC edge.
+The lane's insertion delay, the mean arrival at its registers, was 328.3 ps for ``clk`` and 147.4 ps for ``ring_clk`` at SS, and 173.6 ps and 82.0 ps at FF (run 009, after the ECO). Before its ECO the lane's port registers lay up to 39.3 ps from the mean at SS and 17.8 ps at FF (run 009), because the register tree is not balanced along the 145 µm DAC edge. After the ECO's delay cells they lie within 11.3 ps at SS and 10.4 ps at FF (run 014).
 
 Port registers
 ^^^^^^^^^^^^^^
@@ -480,18 +480,18 @@ Port budgets at both levels count from the mean clock arrival at the registers o
      - Run
    * - Lane partition
      - 18 ps
-     - 39.3 ps at SS, 17.9 ps at FF
-     - run 009 in the flat run of run 012
+     - 11.3 ps at SS, 10.4 ps at FF (``ring_clk`` 11.1 and 10.0 ps)
+     - run 014, ``make check-clock-skew``
    * - Top (lanes' means, spine registers at ports and lane pins)
      - 12 ps
-     - 19.5 ps at SS, 18.2 ps at FF
-     - run 012, ``make check-clock-skew``
+     - 12.0 ps at SS, 10.5 ps at FF; ``ring_clk`` 14.8 ps at SS (over) and 11.5 ps at FF
+     - run 014, ``make check-clock-skew``
    * - Flat, both levels
      - 30 ps
-     - 46.0 ps at SS, 21.4 ps at FF
-     - run 012 with the lane of run 009, ``make check-clock-skew``
+     - 13.0 ps at SS, 15.0 ps at FF (``ring_clk`` 14.8 and 11.5 ps)
+     - run 014, ``make check-clock-skew``
 
-With the structure above, the lanes' clock pins are reached within 12.9 ps of each other at SS (370.4 to 383.3 ps), and the mean arrival at the lanes' registers is 5.2 ps ahead of the spine's at SS and 3.3 ps behind it at FF (flow report of run 012). The insertion delay at the spine's registers is 700.9 ps at SS and 389.2 ps at FF. The stock tree of runs 007 and 008 had reached the lanes of rows 0 and 3 about 100 ps after those of rows 1 and 2, with 647.0 ps at SS. The window is still missed at SS, mainly inside the lanes, whose register tree is not balanced along the DAC edge.
+With the structure above, the lanes' clock pins are reached within 12.9 ps of each other at SS (370.4 to 383.3 ps), and the mean arrival at the lanes' registers is 5.2 ps ahead of the spine's at SS and 3.3 ps behind it at FF (flow report of run 012). The insertion delay at the spine's registers is 700.9 ps at SS and 389.2 ps at FF. The stock tree of runs 007 and 008 had reached the lanes of rows 0 and 3 about 100 ps after those of rows 1 and 2, with 647.0 ps at SS. Those are the flow's figures on placement parasitics. The window as built is given in the table above.
 
 The taps are balanced on placement parasitics, and extraction of the routed top moves the branches by up to 25.5 ps against the lanes' registers (run 014: north strip 25.5 ps, row 1 20.5 ps, row 0 18.1 ps, south strip 17.0 ps). The top's ECO therefore sizes the last two cells of each branch's delay chain again on extracted parasitics, in turn and twice, for the least distance of the branch's port registers from the lanes' registers at SS and FF. A branch still more than 10 ps off gets one more delay cell ahead of the last where that helps, as row 0 and row 1 did. In run 014 every branch then lies within 10.0 ps, measured in the ECO's session before its nets are routed again.
 

@@ -1,32 +1,33 @@
 Flat timing across both levels
 ==============================
 
-The hand-off views and the flat timing reports were made with ``make -j2 views`` on the databases below, in 5 minutes 34 seconds from an empty ``build/views`` (two threads). Both levels were being rebuilt in ``build`` at the time, so each final database and the lane's abstract were first copied aside unchanged, and the views were made from the copies with ``VIEWS_SOURCES`` empty, which reads the databases as they stand and runs no flow stage. An earlier whole run from an empty ``build/views``, on the lane of run 006, took 5 minutes 21 seconds.
+The hand-off views and the flat timing reports were made by ``make views`` within the ``make signoff`` of run 014, from the lane's final database (after its ECO) and the top's final database (after the fixed ECO of commit ``f99d7e5``). Both netlists were written from these databases and both were extracted with the platform's rules. The top's SPEF and one copy of the lane's SPEF for each instance are joined into one SPEF of the block (``scripts/views_stitch.py``), in which every partition pin is an inner node of the top's net. One ``sta`` session for each mode and corner links the top's netlist to the lane's, reads that SPEF and the top's constraints as handed off, and adds the lane's environment for the memories' 10% derate. Setup is timed at SS and hold at FF. Every lane port is judged against its budget in the lane's sign-off configuration, counted from the mean clock arrival at that lane's own registers: an input at its first cells inside the lane, an output at its driver there. The ports fall into three classes in each of the eight lane contexts (spine to lane, lane to spine, lane to top port), and the top's inputs that end in the spine form a fourth. The full reports are in ``build/views/flat``: a summary table, the worst path of each class for every lane, and the 50 worst paths of each run.
 
-.. list-table::
+Results of run 014
+------------------
+
+.. list-table:: Whole block
    :header-rows: 1
-   :widths: 20 55 25
 
-   * - Source
-     - Database
-     - sha256, first 16 digits
-   * - Lane
-     - ``eco/6_final.odb`` of run 009, after the ECO (15,801 instances in its netlist)
-     - ``88477f001e0aecc2``
-   * - Lane abstract
-     - ``make lane-abstract`` on that database
-     - LEF ``388a3d2119d3fad4``
-   * - Top
-     - ``6_final.odb`` of run 007, built on the lane's views and GDS of run 005
-     - ``522a7d401197c21b``
-   * - Lane, earlier run
-     - ``6_final.odb`` of run 006, second sign-off
-     - ``cf3cdde5d3ffb2d3``
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``func``
+     - +14.4 at ``u_spine.u_sym_fanout.sym_s1_data[78]``, TNS 0
+     - +2.9 at ``u_spine.u_sym_fanout.g_row[1].sym_s2_west[15]``, TNS 0
+   * - ``shift``
+     - +178.6
+     - +2.9 at the same flip-flop
 
-Both netlists were written from these databases and both were extracted with the platform's rules. The top's SPEF and one copy of the lane's SPEF for each instance are joined into one SPEF of the block (``scripts/views_stitch.py``), in which every partition pin is an inner node of the top's net. One ``sta`` session for each mode and corner links the top's netlist to the lane's, reads that SPEF and the top's constraints as handed off, and adds the lane's environment for the memories' 10% derate. Setup is timed at SS and hold at FF. Every lane port is judged against its budget in the lane's sign-off configuration, counted from the mean clock arrival at that lane's own registers: an input at its first cells inside the lane, an output at its driver there. The ports fall into three classes in each of the eight lane contexts (spine to lane, lane to spine, lane to top port), and the top's inputs that end in the spine form a fourth. The full reports are in ``build/views/flat``: a summary table, the worst path of each class for every lane, and the 50 worst paths of each run.
+Every data input of every lane meets its budget at SS and FF in all eight places, R0 and MY, and so does every DAC output. The chain inputs between lanes now take up to 604.1 ps of their 650 ps in the ``func`` mode (lane 0, ``scan_in[2]``), where they had exceeded the earlier 400 ps by up to 161.8 ps. The lanes' chain outputs keep their 500 ps in the R0 places, but in three of the MY places ``scan_out[1]`` takes 502.7 ps (lane 1), 527.2 ps (lane 3) and 523.9 ps (lane 5), with at least +185.5 ps of flat slack on those hops. The lane's own sign-off meets this budget with the 10 fF load of its constraints, while in place the output drives the top's wire towards the next lane, which is the likely cause. This was not analysed further, and it stands as a miss of the lane's budget in the pending list. The top's inputs that end in the spine keep +14.4 ps of setup (``sym_data[78]``, 500 ps budget) and +7.5 ps of hold. In the ``shift`` mode no budget is missed.
 
-Results
--------
+These figures are from the views of the first pass of run 014, whose top differs from the final one only in the supply pins of two added clock cells. The final pass wrote the views again; its summary is in ``build/views/flat/summary.txt``.
+
+Earlier runs
+------------
+
+The first joined runs, on the lane of run 009 and the stock clock tree of the top of run 007, gave the figures below. They are kept for the record of what the planned clock structure and the ECO stages changed.
+
 
 .. list-table:: Whole block
    :header-rows: 1
@@ -127,7 +128,7 @@ Much of the lanes' lateness is the wire behind their clock pins, which neither l
             177.6   57.9  477.9 ^ u_lane7/clkbuf_regs_0_clk/A (BUFx8_ASAP7_75t_R)
        0.9   20.8   76.6  554.5 ^ u_lane7/clkbuf_regs_0_clk/Y (BUFx8_ASAP7_75t_R)
 
-The top's clock tree of run 007 is the stock one. The trunk from mid-spine is not built yet (pending list).
+The top's clock tree of run 007 was the stock one. The trunk from mid-spine came with run 010.
 
 Before and after
 ----------------
@@ -175,4 +176,4 @@ Not checked
 
 In the ``shift`` mode ``scan_en`` holds the clock gates open, which OpenSTA passes no clock edge through, so ``scan_in[3:2]`` and ``scan_out[3:2]`` have no timed path in any lane and are listed as untimed.
 
-The top database carries the lane's views and GDS of run 005, while the lane's netlist and parasitics are those of run 009. Both have the same pins, so every pin meets its net, but the top's tree and buffers were sized against the older Liberty. The memories have a typical-only timing view, so paths through them are estimates. Coupling capacitance was extracted and taken to ground, and no crosstalk analysis was run. The platform has one set of extraction rules, so SS and FF share their parasitics. The join of the two SPEF files was checked by OpenSTA's annotation report and by the boundary paths above, not against an extraction of the merged layout. Clock slew at the lanes' clock pins was not measured against the 60 ps limit at TT.
+In run 014 the top was built on the views and GDS of the same lane whose netlist and parasitics are read. The memories have a typical-only timing view, so paths through them are estimates. Coupling capacitance was extracted and taken to ground, and no crosstalk analysis was run. The platform has one set of extraction rules, so SS and FF share their parasitics. The join of the two SPEF files was checked by OpenSTA's annotation report and by the boundary paths above, not against an extraction of the merged layout. Clock slew at the lanes' clock pins was not measured against the 60 ps limit at TT.

@@ -126,6 +126,30 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 0
      - 0 router violations after the ECO
      - not recorded
+   * - 014
+     - lane
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +34.3 / 0
+     - +4.1
+     - 0
+     - 0 in sign-off's sample
+     - 2,462
+   * - 014
+     - top
+     - ``make signoff`` from a clean checkout, second pass after the ECO fix, SIGNOFF PASS
+     - +14.4 / 0
+     - +2.9
+     - 0
+     - 0 in sign-off's sample
+     - 2,341 (spine)
+   * - flat
+     - both
+     - ``make check-flat-timing`` on run 014
+     - +14.4 / 0
+     - +2.9
+     - not applicable
+     - not applicable
+     - not applicable
    * - flat
      - both
      - ``make check-flat-timing`` on runs 009 and 012

@@ -1,30 +1,31 @@
 name,figure,value
 xpc_lane,bench_latency_cycles,8
 xpc_lane,bench_symbols_per_cycle_per_phase,8
-xpc_lane,cell_area_um2,2460.62
+xpc_lane,cell_area_um2,2461.89
 xpc_lane,core_area_um2,13941.7
 xpc_lane,die_area_um2,14056.5
 xpc_lane,excepted_endpoints,244
 xpc_lane,exceptions,8
-xpc_lane,hold_slack_ns,0.004132
+xpc_lane,hold_slack_ns,0.004105
 xpc_lane,max_delays_ns,1
 xpc_lane,period_ns,1
-xpc_lane,power_mw,129.663
-xpc_lane,setup_slack_ns,0.031235
-xpc_lane,synth_cells,13103
-xpc_lane,timed_endpoints,18824
-xpc_lane,wire_length_um,171119
+xpc_lane,power_mw,129.753
+xpc_lane,setup_slack_ns,0.034333
+xpc_lane,synth_cells,13024
+xpc_lane,timed_endpoints,18852
+xpc_lane,wire_length_um,171141
 xpc_top,bench_latency_cycles,8
 xpc_top,bench_symbols_per_cycle_per_phase,8
-xpc_top,cell_area_um2,2305.7
+xpc_top,cell_area_um2,2341.4
 xpc_top,core_area_um2,155544
 xpc_top,die_area_um2,155873
 xpc_top,excepted_endpoints,144
 xpc_top,exceptions,6
-xpc_top,hold_slack_ns,0.004828
+xpc_top,hold_slack_ns,0.002922
 xpc_top,max_delays_ns,1
 xpc_top,period_ns,1
-xpc_top,power_mw,271.221
-xpc_top,setup_slack_ns,0.036125
+xpc_top,power_mw,271.321
+xpc_top,setup_slack_ns,0.014428
 xpc_top,synth_cells,5880
-xpc_top,wire_length_um,618855
+xpc_top,timed_endpoints,16506
+xpc_top,wire_length_um,621529
