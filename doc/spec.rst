@@ -680,12 +680,12 @@ The specification allows a static drop of 3% per rail. The drops of the two leve
      - Run
    * - Lane partition
      - 1.25%
-     - VDD 0.58% (4.0 mV), VSS 0.73% (5.1 mV)
-     - run 009, sign-off
+     - 0.73% (5.1 mV) on the worse rail
+     - run 014, sign-off (run 009: VDD 0.58%, VSS 0.73%)
    * - Block top
      - 1.75%
-     - VDD 0.87% (6.1 mV), VSS 0.98% (6.9 mV), with each lane loaded at 30.4 mW
-     - run 012, sign-off
+     - 0.98% (6.9 mV) on the worse rail, with each lane loaded at 30.4 mW
+     - run 014, sign-off (run 012: VDD 0.87%, VSS 0.98%)
 
 The lane's worst drop was at the two SRAM clock buffers of one macro, placed at the end of a row beside the macro, where the rails reached the nearest M5 strap over up to 4 µm (1.30% in run 009 before the fix). With the buffers on the strap it is 0.58% on VDD and 0.73% on VSS. The top's figure was taken on the narrower grid of run 007 (M7 pairs every 10.8 µm, 1.6 µm M8 and M9 straps every 35 µm), and it does not contain the partitions' current, because that analysis gave each lane instance 0 W (Design review, R14).
 

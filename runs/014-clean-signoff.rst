@@ -116,5 +116,10 @@ passed (SLVT 0.18% of the block's 142,116 cells). ``check-clock-skew`` fails on 
 The flat window of run 012 was 46.0 ps at SS. The ring root's branch has a single delay cell, which
 the ECO sized against the lanes' mean arrival (9.1 ps before routing), while the check counts from
 the mean over the lanes' and the spine's ``ring_clk`` registers. The flat timing is summarised in the
-record *Flat timing across both levels*. ``check-scan`` (the shift simulation through every chain of both levels) and
-``check-flat-timing`` had not ended when this record was written.
+record *Flat timing across both levels*. ``check-scan`` passed, shifting through every chain of both levels (the top's chains of 7,038 to
+7,047 flip-flops on ``clk`` and 834 on ``ring_clk``), and so did ``check-flat-timing``. The second
+pass took 73 minutes and ended::
+
+    checks: check-clock-skew FAILED
+    4 passed, 1 failed
+    make signoff: missed checks
