@@ -21,7 +21,7 @@ Results of run 014
 
 Every data input of every lane meets its budget at SS and FF in all eight places, R0 and MY, and so does every DAC output. The chain inputs between lanes now take up to 604.1 ps of their 650 ps in the ``func`` mode (lane 0, ``scan_in[2]``), where they had exceeded the earlier 400 ps by up to 161.8 ps. The lanes' chain outputs keep their 500 ps in the R0 places, but in three of the MY places ``scan_out[1]`` takes 502.7 ps (lane 1), 527.2 ps (lane 3) and 523.9 ps (lane 5), with at least +185.5 ps of flat slack on those hops. The lane's own sign-off meets this budget with the 10 fF load of its constraints, while in place the output drives the top's wire towards the next lane, which is the likely cause. This was not analysed further, and it stands as a miss of the lane's budget in the pending list. The top's inputs that end in the spine keep +14.4 ps of setup (``sym_data[78]``, 500 ps budget) and +7.5 ps of hold. In the ``shift`` mode no budget is missed.
 
-These figures are from the views of the first pass of run 014, whose top differs from the final one only in the supply pins of two added clock cells. The final pass wrote the views again; its summary is in ``build/views/flat/summary.txt``.
+These figures were read from the views of the first pass of run 014, whose top differs from the final one only in the supply pins of two added clock cells, and the views of the second pass gave the same whole-block figures and worst ports. ``make check-flat-timing`` passed on the second pass.
 
 Earlier runs
 ------------
