@@ -123,3 +123,10 @@ pass took 73 minutes and ended::
     checks: check-clock-skew FAILED
     4 passed, 1 failed
     make signoff: missed checks
+
+Release run
+-----------
+
+After the second pass, ``signoff run signoff/xpc_lane.toml --release`` (4 threads, 21 minutes) on the
+same lane ended ``SIGNOFF PASS xpc_lane: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``. The top's release run was not made.

@@ -36,7 +36,7 @@ These stand in `signoff/pending`, as the project's own keys:
 - `clock_skew`: `ring_clk`'s top share is 14.8 ps at SS against 12, at the ring root's `ring_out_data[4]` in the north strip. Everything else in the window passes: `clk` 13.0 ps at SS and 15.0 ps at FF against 30, lane shares 11.3 and 10.4 ps against 18, top shares 12.0 and 10.5 ps against 12. The top's ECO sizes the ring root's one delay cell against the lanes' mean arrival rather than the block's, and its estimate before routing read 9.1 ps. Three attempts were made: the planned trunk and matched branches (run 012), their balance on placement parasitics (run 010), and the ECO's branch trims on extracted parasitics (run 014).
 - `lane_budgets`: in the flat timing, `scan_out[1]` of the mirrored lanes 1, 3 and 5 takes up to 527.2 ps of its 500 ps `func` output budget, with at least +185.5 ps of flat slack on those hops. The lane meets the budget alone at the 10 fF load of its constraints.
 
-Not done or not checked: the release's `make signoff` was not run a second time from a clean checkout to compare its verdicts with this README. Run 014's top was judged in a second pass of `make signoff` in the same folder, after the top's ECO had left two added clock cells without supply connections (fixed in commit `f99d7e5`); that pass redid only the top's ECO stage and what follows it. DRC ran on the sample of windows that sign-off draws. The scan shift simulation and flat timing are the project's own checks and ran within `make signoff`. `signoff run --release` was not run at the top.
+Not done or not checked: the release's `make signoff` was not run a second time from a clean checkout to compare its verdicts with this README. Run 014's top was judged in a second pass of `make signoff` in the same folder, after the top's ECO had left two added clock cells without supply connections (fixed in commit `f99d7e5`); that pass redid only the top's ECO stage and what follows it. DRC ran on the sample of windows that sign-off draws. The scan shift simulation and flat timing are the project's own checks and ran within `make signoff`. `signoff run signoff/xpc_lane.toml --release` on the lane of run 014 ended `SIGNOFF PASS xpc_lane: 29 passed`; the top's release run was not made.
 
 ## Release 1.0
 
