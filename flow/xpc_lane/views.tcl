@@ -54,11 +54,36 @@ close $model
 # against this, since the model's shortest and longest clock paths say nothing of the mean.
 source /opt/signoff/sdc.tcl
 set arrivals [open $views/xpc_lane_${corner}_arrival.txt w]
+set ideal_means {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set times [lmap {pin corners} $pins {lindex [dict values $corners] 0}]
-  puts $arrivals "$clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]"
+  dict set ideal_means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $arrivals "$clock [dict get $ideal_means $clock]"
 }
 close $arrivals
+
+# The mean above is for an ideal edge at the clock pin. In place, the top's tap drives the pin
+# with a slew of some tens of ps, which delays the lane's first clock cells (about 0.36 ps a ps at
+# SS on the lane of run 014). The top reads this slope, in ps of mean arrival per ps of slew at
+# the pin, and adds it at each lane's measured pin slew.
+set probe_slew 60.0
+set names {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend names [get_full_name $source]
+  }
+}
+set clock_ports [get_ports [lsort -unique $names]]
+set_input_transition $probe_slew $clock_ports
+set slopes [open $views/xpc_lane_${corner}_arrival_slope.txt w]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set times [lmap {pin corners} $pins {lindex [dict values $corners] 0}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set ideal [dict get $ideal_means $clock]
+  puts $slopes "$clock [expr {($mean - $ideal) / [sta::time_ui_sta $probe_slew]}]"
+}
+close $slopes
+set_input_transition 0 $clock_ports
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/xpc_lane.lef
 }

@@ -1,16 +1,4 @@
-source /opt/signoff/sdc.tcl
-
-# lane insertion delay of each clock, the mean arrival at the lane's registers from its clock
-# pin, as the lane's views give it for each corner
-set ::lane_insertion {}
-foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
-  set view [lsearch -inline -glob $files *xpc_lane_*.lib]
-  set stream [open [file rootname $view]_arrival.txt]
-  foreach {clock seconds} [read $stream] {
-    dict set ::lane_insertion $clock $corner $seconds
-  }
-  close $stream
-}
+source [file join [file dirname [info script]] lane_clock.tcl]
 
 # spine registers on port paths
 set ::port_registers {}
@@ -21,8 +9,8 @@ foreach path_end [find_timing_paths -to [get_ports {rxd_out* scan_out*}] -path_d
   dict set ::port_registers [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] 1
 }
 
-# Mean clk arrival at the spine's registers and at the lanes' registers (clock pin plus the
-# insertion delay of the views), and the port registers' largest distance from the spine's mean,
+# Mean clk arrival at the spine's registers and at the lanes' registers (clock pin, insertion
+# delay of the views and the pin slew's share), and the port registers' largest distance from the spine's mean,
 # at each corner, in ps.
 proc clock_arrivals {} {
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
@@ -40,9 +28,7 @@ proc clock_arrivals {} {
     }
     set lane_times {}
     for {set lane 0} {$lane < 8} {incr lane} {
-      set vertex [lindex [[get_pins u_lane$lane/clk] vertices] 0]
-      set at [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
-      lappend lane_times [expr {$at + [dict get $::lane_insertion clk $corner]}]
+      lappend lane_times [lane_register_arrival u_lane$lane clk $corner]
     }
     set lane_mean [expr {[tcl::mathop::+ {*}$lane_times] / 8}]
     dict set result $corner [list [expr {$mean * 1e12}] [expr {$worst * 1e12}] [expr {$lane_mean * 1e12}] \

@@ -1,6 +1,6 @@
 # Each leaf's delay chain is lengthened until its registers meet the lanes' registers, which sit
-# at the lane's clock pin plus the lane's insertion delay, and its last cell is then sized for the
-# smaller of the two corners' errors.
+# at the lane's clock pin plus the lane's insertion delay and its pin slew's share, and its last
+# cell is then sized for the smaller of the two corners' errors.
 # Path iterators read arrivals as they were last searched, so the timing is brought up to date
 # after each change to the netlist.
 proc mean_arrival {pins clock} {
@@ -16,13 +16,16 @@ proc mean_arrival {pins clock} {
 }
 
 proc lane_target {clock} {
-  set pins {}
-  for {set lane 0} {$lane < 8} {incr lane} {
-    lappend pins [get_pins u_lane$lane/$clock]
+  sta::worst_slack_cmd max
+  set target {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set sum [expr {$sum + [lane_register_arrival u_lane$lane $clock $corner]}]
+    }
+    dict set target $corner [expr {$sum / 8}]
   }
-  return [dict map {corner time} [mean_arrival $pins $clock] {
-    expr {$time + [dict get $::lane_insertion $clock $corner]}
-  }]
+  return $target
 }
 
 # register clock pins behind a net, through the tree's buffers

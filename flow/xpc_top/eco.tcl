@@ -35,27 +35,19 @@ global_route -start_incremental
 # by up to 15 ps against the lanes' registers. The last delay cell of each branch's chain is
 # sized again on the extracted parasitics, for the least distance of the branch's port registers
 # from the lanes' registers at either corner.
-set lane_insertion {}
-foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
-  set stream [open [file rootname [lsearch -inline -glob $files *xpc_lane_*.lib]]_arrival.txt]
-  foreach {clock seconds} [read $stream] {
-    dict set lane_insertion $clock $corner $seconds
-  }
-  close $stream
-}
+source [file join [file dirname [info script]] lane_clock.tcl]
 
 proc arrival {pin clock corner} {
   dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner
 }
 
 proc lane_mean {clock} {
-  global lane_insertion
   sta::worst_slack_cmd max
   set means {}
   foreach corner {slow fast} {
     set sum 0.0
-    foreach pin [get_pins u_lane*/$clock] {
-      set sum [expr {$sum + [arrival $pin $clock $corner] + [dict get $lane_insertion $clock $corner]}]
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set sum [expr {$sum + [lane_register_arrival u_lane$lane $clock $corner]}]
     }
     dict set means $corner [expr {$sum / 8}]
   }
@@ -162,8 +154,10 @@ proc remove_chain_cell {inst second} {
 }
 
 # Each chain's last two cells are sized twice in turn. A branch still off by more than this (s)
-# gets one more cell ahead of its last, kept where it helps.
-set branch_limit 10e-12
+# gets one more cell ahead of its last, kept where it helps. The top's share of the clock window
+# is 12 ps about the block's mean; run 014 kept branches to 10 ps, and the flat timing then read
+# up to 14.8 ps, so the limit leaves room for the routing that follows.
+set branch_limit 6e-12
 dict for {key entries} $chains {
   lassign $key clock branch
   set cells [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
@@ -185,9 +179,11 @@ dict for {key entries} $chains {
     }
   }
 
-  if {$best > $branch_limit && [llength $cells] > 1} {
+  # A chain of one cell (the ring root's branch) gets its new cell ahead of that one.
+  if {$best > $branch_limit} {
     set kept [lmap cell $cells {$cell getMaster}]
-    set extra [add_chain_cell [lindex $cells end-1] [lindex $cells end] ${clock}_${branch}_delay_eco]
+    set ahead [lindex $cells [expr {[llength $cells] > 1 ? [llength $cells] - 2 : 0}]]
+    set extra [add_chain_cell $ahead [lindex $cells end] ${clock}_${branch}_delay_eco]
     set with [trim_cell $extra $pins $clock 1.0]
     foreach pass {1 2} {
       foreach cell [list $extra [lindex $cells end]] {

@@ -38,8 +38,10 @@ dict for {corner figures} [clock_arrivals] {
 for {set lane 0} {$lane < 8} {incr lane} {
   set vertex [lindex [[get_pins u_lane$lane/clk] vertices] 0]
   set times [dict get [::clock_arrival::at_vertex $vertex rise] clk]
-  puts $report [format "clk at u_lane%d/clk: slow %.1f ps, fast %.1f ps" $lane \
-    [expr {[dict get $times slow] * 1e12}] [expr {[dict get $times fast] * 1e12}]]
+  set pin [get_pins u_lane$lane/clk]
+  puts $report [format "clk at u_lane%d/clk: slow %.1f ps, fast %.1f ps; pin slew slow %.1f ps, fast %.1f ps" $lane \
+    [expr {[dict get $times slow] * 1e12}] [expr {[dict get $times fast] * 1e12}] \
+    [expr {[pin_slew $pin slow] * 1e12}] [expr {[pin_slew $pin fast] * 1e12}]]
 }
 
 # clock pin slew of the spine's registers, worst over the corners loaded
