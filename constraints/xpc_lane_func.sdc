@@ -19,11 +19,14 @@ set_output_delay {*}$core -max 600 [get_ports dac_code*]
 set_output_delay {*}$core -min 0 [get_ports dac_code*]
 
 # scan chains 0 to 3
-# The input of a hop between lanes follows the previous lane's 500 ps output budget, so it
-# is 650 ps with up to 150 ps for the repeated wire between the two partitions.
+# A hop between lanes shares the 1 ns cycle as 300 ps inside the sending lane (clock to pin),
+# 350 ps for the repeated wire between the partitions and 350 ps inside the receiving lane (pin
+# to capture). The input therefore arrives by 650 ps, and the output leaves 700 ps outside.
+# The longest wire runs from the north end of a mirrored lane to the south end of the next row's
+# lane, past two lane heights.
 set_input_delay {*}$core -max 650 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max 700 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # control ring and scan chain 4

@@ -45,8 +45,8 @@ name = ["ring_out_*"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
-# The functional SDC times the lane-to-lane shift hops at the core clock. A hop's input
-# budget is the previous lane's output budget and the repeated wire between the two.
+# The functional SDC times the lane-to-lane shift hops at the core clock. A hop shares the
+# cycle as 300 ps in the sending lane, 350 ps of repeated wire and 350 ps in the receiving lane.
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
 modes = ["func"]
@@ -55,7 +55,7 @@ input_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["scan_in[4]"]
