@@ -133,8 +133,12 @@ proc add_chain_cell {first second name} {
   if {[$first getGroup] ne "NULL"} {
     [$first getGroup] addInst $inst
   }
+  # ahead of a chain's first cell, the input net is the branch's tap net, which is dont_touch
+  set held [$inner isDoNotTouch]
+  $inner setDoNotTouch 0
   [$second findITerm A] disconnect
   [$inst findITerm A] connect $inner
+  $inner setDoNotTouch $held
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
@@ -145,10 +149,13 @@ proc add_chain_cell {first second name} {
 proc remove_chain_cell {inst second} {
   set inner [[$inst findITerm A] getNet]
   set net [[$inst findITerm Y] getNet]
+  set held [$inner isDoNotTouch]
+  $inner setDoNotTouch 0
   [$second findITerm A] disconnect
   [$inst findITerm A] disconnect
   [$inst findITerm Y] disconnect
   [$second findITerm A] connect $inner
+  $inner setDoNotTouch $held
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
 }
