@@ -248,7 +248,7 @@ The 128 ``dac_code`` pins lie on the outer edge and the 147 other pins on the sp
 
 The partition's supply pins are its M6 straps. The top reaches them from M7 straps over every lane pin and keeps M1 to M6 out of the partitions, except for a margin along each edge that leaves every lane pin reachable on its own layer. Only M7 crosses a partition.
 
-Every lane port has a budget of its own, which holds in all eight places of the lane. The inputs from the spine's row registers take 400 ps, ``dac_code`` takes 600 ps (the top's 450 ps and 150 ps for the edge buffer), and the ring and scan ports take 5.5 ns at the input and 5 ns at the output. In the ``func`` mode the inputs of scan chains 0 to 3 take 650 ps and their outputs 500 ps, so that a hop between lanes fits the core clock. The derivation is in the Specification, *Lane budgets*.
+Every lane port has a budget of its own, which holds in all eight places of the lane. The inputs from the spine's row registers take 400 ps, ``dac_code`` takes 600 ps (the top's 450 ps and 150 ps for the edge buffer), and the ring and scan ports take 5.5 ns at the input and 5 ns at the output. In the ``func`` mode the inputs of scan chains 0 to 3 take 650 ps and their outputs 700 ps, so that a hop between lanes fits the core clock with 350 ps for the wire between them. The derivation is in the Specification, *Lane budgets*.
 
 The lane's Liberty views limit the slew at every pin to 320 ps at the outputs and 304 ps at the inputs, which is the cells' own limit less what the lane's wire from the pin adds. The top's repair and sign-off hold the wires between lanes to these limits, and so must any other user of the partition.
 

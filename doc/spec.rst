@@ -616,9 +616,9 @@ The lane's budgets are the project's own and hold in all eight contexts, both or
      - about 0.3 ns per link
      - 4.47 ns allowed at the input and 4.97 ns at the output, about 0.2 ns needed
    * - ``scan_in[3:0]``, ``scan_out[3:0]`` in ``func``
-     - input 650 ps, output 500 ps
-     - the previous lane's last flip-flop and the wire between the lanes
-     - the chain's first and last flip-flops, next to the pins
+     - input 650 ps, output 700 ps
+     - at the input, 300 ps in the sending lane and 350 ps of wire; at the output, 350 ps of wire and 350 ps in the receiving lane
+     - 320 ps allowed at the input, about 245 ps needed; 270 ps allowed at the output, about 220 ps needed
    * - every port in ``shift``
      - input 5.5 ns, output 5 ns
      - about 0.3 ns per link
@@ -630,7 +630,9 @@ The DAC output budget is the top's 450 ps plus 150 ps for the strip buffer and i
 
 The ring and scan ports are registered at the node or chain end, so both sides need well under a nanosecond. A hop from one lane to the next adds one lane's output budget and the next lane's input budget, 10.5 ns against the 10 ns period, so the 0.5 ns left covers the wire between the partitions. Lane 7's ring output reaches the root's ``ring_out`` register in the north strip through about 500 µm, which the top's own timing covers.
 
-The functional mode times the shift hops between lanes at the core clock. Such a hop passes the previous lane's output budget of 500 ps and the repeated wire of up to 150 ps between the partitions, so the chain inputs have 650 ps. Inside, the first flip-flop of each chain sits behind two buffers next to the pin and needs about 110 ps and its setup. The flow's own constraints keep the earlier 400 ps, which leaves the inside more room than sign-off does. That budget of 400 ps was exceeded by up to 161.8 ps at the hops in the flat timing of runs 009 and 012, because an output and an input budget of 900 ps together cannot span a 1 ns hop.
+The functional mode times the shift hops between lanes at the core clock. A hop shares the 1 ns cycle as 300 ps inside the sending lane, from the clock to its pin, 350 ps for the repeated wire between the partitions, and 350 ps inside the receiving lane, from its pin to the capture with setup. The chain inputs therefore have 650 ps, and the chain outputs leave 700 ps outside. The longest wire runs from the north end of a mirrored lane to the south end of the next row's lane, past two lane heights: the chains run from lane 0 in the north row to lane 7 in the south row, while each lane's chains enter at its south end and leave at its north end. In the flat timing of run 014 that wire took about 300 ps at SS with three repeaters. Inside, the last flip-flop of a chain and its pin buffer need about 220 ps, and the first flip-flop behind its pin buffer and hold delay cells about 245 ps with setup (the lane of run 014, alone at SS).
+
+The earlier budgets rested on a wire of up to 150 ps and a sending lane that might take the whole 500 ps of its output budget. The flat timing of runs 009 and 012 then exceeded the chain inputs' budget of 400 ps by up to 161.8 ps, and that of run 014 exceeded the chain outputs' budget of 500 ps by up to 27.2 ps on the diagonal hops, each time with ample flat slack. The flow's own constraints keep 400 ps at the chain inputs and 500 ps at the outputs, which leaves the inside of the lane more room than sign-off does; the lane's sign-off holds it to the budgets above.
 
 Power
 -----
