@@ -131,9 +131,9 @@ Clocks
 
 ``clk`` and ``ring_clk`` enter on the west edge, level with the channel between rows 1 and 2. Each runs along that channel to a branch point at the middle of the spine, from where matched branches reach a tap at each row and the north and south strips (Specification, *Clock distribution*). The registers of the spine are balanced against the lanes' registers, whose insertion delay the partition's views carry.
 
-Port budgets count from the mean clock arrival at the block's registers, and the Liberty timing model of the top includes that insertion delay. It is 704.0 ps at SS and 396.2 ps at FF on average over the block's 28,235 registers on ``clk`` (flat timing of run 014). A chip clock that is balanced to this block should be balanced to the mean arrival of its Liberty view.
+Port budgets count from the mean clock arrival at the block's registers, and the Liberty timing model of the top includes that insertion delay. It is 703.9 ps at SS and 396.1 ps at FF on average over the block's 28,235 registers on ``clk`` (flat timing of run 015). A chip clock that is balanced to this block should be balanced to the mean arrival of its Liberty view.
 
-The registers on port paths sit within 30 ps of their clock's mean arrival, at SS and at FF, across both levels. Flat timing of run 014 measures 13.0 ps at SS and 15.0 ps at FF for ``clk``, and 14.8 ps and 11.5 ps for ``ring_clk``. The top's own share of 12 ps is exceeded by ``ring_clk`` at SS (14.8 ps at the ring root's output register in the north strip), which stands in the pending list.
+The registers on port paths sit within 30 ps of their clock's mean arrival, at SS and at FF, across both levels. Flat timing of run 015 measures 11.1 ps at SS and 12.3 ps at FF for ``clk``, and 5.6 ps and 0.9 ps for ``ring_clk``. The top's own share of 12 ps is exceeded by ``clk`` at SS (12.5 ps at a row-0 symbol register of the spine), which stands in the pending list.
 
 Resets
 ------

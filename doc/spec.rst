@@ -449,7 +449,7 @@ From the branch point, matched branches run to a leaf at each row and at both st
 
 Every branch has the length of the longest, 314.2 µm to the north strip, in six equal hops. Its first six stages are BUFx12 and its last is a BUFx16f tap. A branch whose leaf is nearer first runs away from its leaf and then returns with sideways steps back to the centre line, so that every hop is as long as its wire. Every branch therefore has the same wire and the same cells, and the arrivals at its leaves scale alike between SS and FF. The lanes' clock pins hang directly on their row's tap.
 
-Each spine register is assigned to the leaf nearest to it in height and hangs on a chain of delay cells behind that leaf's tap. The chain is lengthened with HB4xp67 cells until the mean arrival of the leaf's registers at SS reaches that of the lanes' registers, which is the mean arrival at the lanes' clock pins plus the lane's insertion delay from its timing views, midway between its shortest and longest clock path. The chain's last cell is then chosen from HB1xp67 to HB4xp67 and BUFx2 to make the larger of the two corners' errors smallest. The tree builder, with BUFx4, BUFx8 and BUFx12 and sink clustering, builds only the trees below the delay chains.
+Each spine register is assigned to the leaf nearest to it in height and hangs on a chain of delay cells behind that leaf's tap. The chain is lengthened with HB4xp67 cells until the mean arrival of the leaf's registers at SS reaches that of the lanes' registers. That is the mean arrival at the lanes' clock pins, midway between the shortest and longest clock path, plus the lane's insertion delay from its timing views, plus the delay that the pin's slew adds to the lane's first clock cells. The views give the insertion delay for an ideal edge at the pin and its slope against the pin's slew: 0.364 ps per ps at SS and 0.252 at FF for both clocks (lane of runs 014 and 015), so the taps' 16 to 27 ps of slew at SS (top of run 014) add about 6 to 10 ps. Without the slope the top balanced its spine registers about 7 ps early against the lanes at SS (run 014). The chain's last cell is then chosen from HB1xp67 to HB4xp67 and BUFx2 to make the larger of the two corners' errors smallest. The tree builder, with BUFx4, BUFx8 and BUFx12 and sink clustering, builds only the trees below the delay chains.
 
 The trunks, branches, taps and delay chains are placed by the flow's own script and are not changed by timing repair. The nets of the trunks and branches are routed at twice the width and twice the spacing. The taps' nets keep the default rule, because the lanes' clock pins sit between symbol pins and wide wires there overflowed global routing. Clock nets are routed on M4 and above. ``ring_clk`` has the same structure with its own cells. It has no middle or south leaf, since no ``ring_clk`` register sits there, and its row taps carry mainly the lanes' ``ring_clk`` pins.
 
@@ -463,7 +463,7 @@ Lane partition
 * The placer puts the history in bands of one register bit, so that each bit's 128-input read tree stays short, and each row's clock leaf then crosses the bands. Gathering each row into a slot of its own stretched every read tree over the history and missed setup by 272 ps at placement, and splitting the leaves by height moved the history's clocks ahead of the register tree and broke hold on its scan hops, so both were dropped (run 009). The leaves stay as the tree builder draws them.
 * The tree builder balances its leaves on placement parasitics, which put the port registers within 23.6 ps of the mean, and extraction of the routed lane spreads them from -39.3 to +12.9 ps at SS (run 009). The lane's ECO therefore works on extracted parasitics. Ahead of each leaf buffer whose port registers lie more than 7 ps early at SS or FF it puts one delay cell, chosen among BUFx2 to BUFx8 and HB1xp67 to HB4xp67 in three thresholds for the least distance of that leaf's port registers from the mean at both corners (37 leaves, run 013). The limit is below the share, because the rerouted net that feeds a leaf moves its registers by a few picoseconds. The lane is then extracted again, and hold is mended on the new parasitics.
 
-The lane's insertion delay, the mean arrival at its registers, was 328.3 ps for ``clk`` and 147.4 ps for ``ring_clk`` at SS, and 173.6 ps and 82.0 ps at FF (run 009, after the ECO). Before its ECO the lane's port registers lay up to 39.3 ps from the mean at SS and 17.8 ps at FF (run 009), because the register tree is not balanced along the 145 µm DAC edge. After the ECO's delay cells they lie within 11.3 ps at SS and 10.4 ps at FF (run 014).
+The lane's insertion delay, the mean arrival at its registers, was 328.3 ps for ``clk`` and 147.4 ps for ``ring_clk`` at SS, and 173.6 ps and 82.0 ps at FF (run 009, after the ECO). Before its ECO the lane's port registers lay up to 39.3 ps from the mean at SS and 17.8 ps at FF (run 009), because the register tree is not balanced along the 145 µm DAC edge. After the ECO's delay cells they lie within 11.3 ps at SS and 10.4 ps at FF (runs 014 and 015).
 
 Port registers
 ^^^^^^^^^^^^^^
@@ -481,19 +481,19 @@ Port budgets at both levels count from the mean clock arrival at the registers o
    * - Lane partition
      - 18 ps
      - 11.3 ps at SS, 10.4 ps at FF (``ring_clk`` 11.1 and 10.0 ps)
-     - run 014, ``make check-clock-skew``
+     - run 015, ``make check-clock-skew``
    * - Top (lanes' means, spine registers at ports and lane pins)
      - 12 ps
-     - 12.0 ps at SS, 10.5 ps at FF; ``ring_clk`` 14.8 ps at SS (over) and 11.5 ps at FF
-     - run 014, ``make check-clock-skew``
+     - 12.5 ps at SS (over, row 0's branch), 7.4 ps at FF; ``ring_clk`` 8.8 and 6.6 ps
+     - run 015, ``make check-clock-skew``
    * - Flat, both levels
      - 30 ps
-     - 13.0 ps at SS, 15.0 ps at FF (``ring_clk`` 14.8 and 11.5 ps)
-     - run 014, ``make check-clock-skew``
+     - 11.1 ps at SS, 12.3 ps at FF (``ring_clk`` 5.6 and 0.9 ps)
+     - run 015, ``make check-clock-skew``
 
 With the structure above, the lanes' clock pins are reached within 12.9 ps of each other at SS (370.4 to 383.3 ps), and the mean arrival at the lanes' registers is 5.2 ps ahead of the spine's at SS and 3.3 ps behind it at FF (flow report of run 012). The insertion delay at the spine's registers is 700.9 ps at SS and 389.2 ps at FF. The stock tree of runs 007 and 008 had reached the lanes of rows 0 and 3 about 100 ps after those of rows 1 and 2, with 647.0 ps at SS. Those are the flow's figures on placement parasitics. The window as built is given in the table above.
 
-The taps are balanced on placement parasitics, and extraction of the routed top moves the branches by up to 25.5 ps against the lanes' registers (run 014: north strip 25.5 ps, row 1 20.5 ps, row 0 18.1 ps, south strip 17.0 ps). The top's ECO therefore sizes the last two cells of each branch's delay chain again on extracted parasitics, in turn and twice, for the least distance of the branch's port registers from the lanes' registers at SS and FF. A branch still more than 10 ps off gets one more delay cell ahead of the last where that helps, as row 0 and row 1 did. In run 014 every branch then lies within 10.0 ps, measured in the ECO's session before its nets are routed again.
+The taps are balanced on placement parasitics, and extraction of the routed top moves the branches by up to 25.6 ps against the lanes' registers (run 015: north strip 25.6 ps, south strip 18.1 ps, row 1 13.5 ps, row 0 12.6 ps). The top's ECO therefore sizes the last two cells of each branch's delay chain again on extracted parasitics, in turn and twice, for the least distance of the branch's port registers from the lanes' registers at SS and FF. A branch still more than 6 ps off gets one more delay cell ahead of the last where that helps, and a chain of one cell, as the ring root's, gets it ahead of that cell. In run 015 six of the seven branches took one, and every branch then lies within 8.7 ps, measured in the ECO's session before its nets are routed again. The routing that follows moved row 0's branch by about 4 ps at SS, to 12.5 ps late against the block's mean in the flat timing, over the top's share of 12 ps (pending list).
 
 Matching every branch to the strips does not shorten the insertion delay, so the input port registers still need hold delay for the 5% derate on their clock path. The tree is kept short and matched rather than fast at one end (Design review, R16). After the stock tree the top's hold repair inserted 2,095 delay cells, 2,090 of them HB4xp67 (run 007). Hold is now repaired with HB1xp67 to HB3xp67 only, because HB4xp67 adds about 40 ps at FF against a typical need of 25 ps and costs about 110 ps of setup at SS.
 
@@ -683,11 +683,11 @@ The specification allows a static drop of 3% per rail. The drops of the two leve
    * - Lane partition
      - 1.25%
      - 0.73% (5.1 mV) on the worse rail
-     - run 014, sign-off (run 009: VDD 0.58%, VSS 0.73%)
+     - run 015, sign-off (run 009: VDD 0.58%, VSS 0.73%)
    * - Block top
      - 1.75%
-     - 0.98% (6.9 mV) on the worse rail, with each lane loaded at 30.4 mW
-     - run 014, sign-off (run 012: VDD 0.87%, VSS 0.98%)
+     - 0.98% (6.9 mV) on VSS and 0.89% on VDD, with each lane loaded at 30.4 mW
+     - run 015, sign-off (run 012: VDD 0.87%, VSS 0.98%)
 
 The lane's worst drop was at the two SRAM clock buffers of one macro, placed at the end of a row beside the macro, where the rails reached the nearest M5 strap over up to 4 µm (1.30% in run 009 before the fix). With the buffers on the strap it is 0.58% on VDD and 0.73% on VSS. The top's figure was taken on the narrower grid of run 007 (M7 pairs every 10.8 µm, 1.6 µm M8 and M9 straps every 35 µm), and it does not contain the partitions' current, because that analysis gave each lane instance 0 W (Design review, R14).
 

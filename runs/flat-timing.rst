@@ -1,9 +1,9 @@
 Flat timing across both levels
 ==============================
 
-The hand-off views and the flat timing reports were made by ``make views`` within the ``make signoff`` of run 014, from the lane's final database (after its ECO) and the top's final database (after the fixed ECO of commit ``f99d7e5``). Both netlists were written from these databases and both were extracted with the platform's rules. The top's SPEF and one copy of the lane's SPEF for each instance are joined into one SPEF of the block (``scripts/views_stitch.py``), in which every partition pin is an inner node of the top's net. One ``sta`` session for each mode and corner links the top's netlist to the lane's, reads that SPEF and the top's constraints as handed off, and adds the lane's environment for the memories' 10% derate. Setup is timed at SS and hold at FF. Every lane port is judged against its budget in the lane's sign-off configuration, counted from the mean clock arrival at that lane's own registers: an input at its first cells inside the lane, an output at its driver there. The ports fall into three classes in each of the eight lane contexts (spine to lane, lane to spine, lane to top port), and the top's inputs that end in the spine form a fourth. The full reports are in ``build/views/flat``: a summary table, the worst path of each class for every lane, and the 50 worst paths of each run.
+The hand-off views and the flat timing reports were made by ``make views`` within the ``make signoff`` of run 015, from the lane's final database (after its ECO) and the top's final database (after its ECO). Both netlists were written from these databases and both were extracted with the platform's rules. The top's SPEF and one copy of the lane's SPEF for each instance are joined into one SPEF of the block (``scripts/views_stitch.py``), in which every partition pin is an inner node of the top's net. One ``sta`` session for each mode and corner links the top's netlist to the lane's, reads that SPEF and the top's constraints as handed off, and adds the lane's environment for the memories' 10% derate. Setup is timed at SS and hold at FF. Every lane port is judged against its budget in the lane's sign-off configuration, counted from the mean clock arrival at that lane's own registers: an input at its first cells inside the lane, an output at its driver there. The ports fall into three classes in each of the eight lane contexts (spine to lane, lane to spine, lane to top port), and the top's inputs that end in the spine form a fourth. The full reports are in ``build/views/flat``: a summary table, the worst path of each class for every lane, and the 50 worst paths of each run.
 
-Results of run 014
+Results of run 015
 ------------------
 
 .. list-table:: Whole block
@@ -13,15 +13,18 @@ Results of run 014
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``func``
-     - +14.4 at ``u_spine.u_sym_fanout.sym_s1_data[78]``, TNS 0
-     - +2.9 at ``u_spine.u_sym_fanout.g_row[1].sym_s2_west[15]``, TNS 0
+     - +31.1 at ``u_spine.u_sym_fanout.sym_s1_data[186]``, TNS 0
+     - +4.1 at ``u_lane3/u_learn/u_history/g_row[78].entry[6]``, TNS 0
    * - ``shift``
-     - +178.6
-     - +2.9 at the same flip-flop
+     - +160.9
+     - +4.4 at ``u_lane0/u_table_bank/g_phase[13].correction_p3[0]``
 
-Every data input of every lane meets its budget at SS and FF in all eight places, R0 and MY, and so does every DAC output. The chain inputs between lanes now take up to 604.1 ps of their 650 ps in the ``func`` mode (lane 0, ``scan_in[2]``), where they had exceeded the earlier 400 ps by up to 161.8 ps. The lanes' chain outputs keep their 500 ps in the R0 places, but in three of the MY places ``scan_out[1]`` takes 502.7 ps (lane 1), 527.2 ps (lane 3) and 523.9 ps (lane 5), with at least +185.5 ps of flat slack on those hops. The lane's own sign-off meets this budget with the 10 fF load of its constraints, while in place the output drives the top's wire towards the next lane, which is the likely cause. This was not analysed further, and it stands as a miss of the lane's budget in the pending list. The top's inputs that end in the spine keep +14.4 ps of setup (``sym_data[78]``, 500 ps budget) and +7.5 ps of hold. In the ``shift`` mode no budget is missed.
+No lane port is over its budget at SS or FF in any of the eight places, R0 and MY, in either mode. The chain inputs between lanes take up to 607.4 ps of their 650 ps in the ``func`` mode (lane 0, ``scan_in[3]``). The chain outputs take up to 533.7 ps of their 700 ps (lane 3, ``scan_out[1]``, MY, flat slack +176.8 ps); the MY lanes 1, 3 and 5 drive the diagonal hop to the next row and take 489.6 to 533.7 ps, the R0 lanes 300.3 to 334.5 ps. The top's inputs that end in the spine keep +31.1 ps of setup (``sym_data[186]``, 500 ps budget) and +14.1 ps of hold (``err_data[3]``). ``make check-flat-timing`` passed on the same databases (setup +34.3 ps at SS, hold +4.1 ps at FF, on its own path search).
 
-These figures were read from the views of the first pass of run 014, whose top differs from the final one only in the supply pins of two added clock cells, and the views of the second pass gave the same whole-block figures and worst ports. ``make check-flat-timing`` passed on the second pass.
+Run 014
+-------
+
+Run 014 gave +14.4 ps of setup at SS (``u_spine.u_sym_fanout.sym_s1_data[78]``) and +2.9 ps of hold at FF in the ``func`` mode, and +178.6 ps and +2.9 ps in ``shift``. The chain inputs took up to 604.1 ps of 650 ps. In three MY places ``scan_out[1]`` took 502.7 ps (lane 1), 527.2 ps (lane 3) and 523.9 ps (lane 5) of its budget of that run, 500 ps, with at least +185.5 ps of flat slack on those hops. The output budget had assumed a wire of up to 150 ps between lanes, where the diagonal hop from the north end of a MY lane to the south end of the next row's R0 lane took about 300 ps; the hop budgets were derived again from that wire (Specification, *Lane budgets*).
 
 Earlier runs
 ------------

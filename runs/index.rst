@@ -142,6 +142,30 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 0
      - 0 in sign-off's sample
      - 2,341 (spine)
+   * - 015
+     - lane
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, the lane of run 014 rebuilt exactly
+     - +34.3 / 0
+     - +4.1
+     - 0
+     - 0 in sign-off's sample
+     - 2,462
+   * - 015
+     - top
+     - ``make signoff`` from a clean checkout in one invocation, SIGNOFF PASS; flat clock window misses the top's share by 0.5 ps
+     - +31.1 / 0
+     - +6.5
+     - 0
+     - 0 in sign-off's sample
+     - 2,337 (spine)
+   * - flat
+     - both
+     - ``make views`` on run 015 (``make check-flat-timing``: +34.3 / +4.1)
+     - +31.1 / 0
+     - +4.1
+     - not applicable
+     - not applicable
+     - not applicable
    * - flat
      - both
      - ``make check-flat-timing`` on run 014

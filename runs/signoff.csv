@@ -16,16 +16,16 @@ xpc_lane,timed_endpoints,18852
 xpc_lane,wire_length_um,171141
 xpc_top,bench_latency_cycles,8
 xpc_top,bench_symbols_per_cycle_per_phase,8
-xpc_top,cell_area_um2,2341.4
+xpc_top,cell_area_um2,2337.39
 xpc_top,core_area_um2,155544
 xpc_top,die_area_um2,155873
 xpc_top,excepted_endpoints,144
 xpc_top,exceptions,6
-xpc_top,hold_slack_ns,0.002922
+xpc_top,hold_slack_ns,0.006499
 xpc_top,max_delays_ns,1
 xpc_top,period_ns,1
-xpc_top,power_mw,271.321
-xpc_top,setup_slack_ns,0.014428
+xpc_top,power_mw,271.33
+xpc_top,setup_slack_ns,0.031082
 xpc_top,synth_cells,5880
 xpc_top,timed_endpoints,16506
-xpc_top,wire_length_um,621529
+xpc_top,wire_length_um,622571
