@@ -161,7 +161,10 @@ the reference now agrees with the flat timing to 0.3 ps. The ECO had read that b
 after the trim, which moved the branch about 4 ps later at SS. This is the fourth attempt at the
 line, and it stays in the pending list. The next step is a trim by threshold voltage alone of the
 chains' last cells, after the ECO's routing and on its extraction: such a swap keeps the cell's
-footprint and wiring.
+footprint and wiring. Tried in an OpenROAD session on run 015's final database and SPEF, without
+writing anything back, the best threshold voltages of each branch's last two cells bring row 0's
+branch from 12.5 to 7.5 ps against the lanes' mean (its last HB1xp67 from L to SL) and leave every
+other branch within 8.7 ps (estimate of that session; the stage was not written or run).
 
 Flat timing (``make views``, ``build/views/flat/summary.txt``)
 --------------------------------------------------------------

@@ -33,7 +33,7 @@ Figures come from the runs named, whose records are in `runs/`. Figures through 
 
 This stands in `signoff/pending`, as the project's own key:
 
-- `clock_skew`: `clk`'s top share is 12.5 ps at SS against 12, at the row-0 symbol register `u_spine.u_sym_fanout.g_row[0].sym_s2_west[8]`; its branch sits 12.5 ps late at SS and 0.5 ps at FF against the lanes' mean. Everything else in the window passes: `clk` 11.1 ps at SS and 12.3 ps at FF against 30, `ring_clk` 5.6 and 0.9 ps, lane shares 11.3 and 10.4 ps against 18, `clk`'s top share 7.4 ps at FF and `ring_clk`'s 8.8 and 6.6 ps. The top's ECO trims every branch to within 8.7 ps before it routes the changed chains again, and that routing moved row 0's branch by about 4 ps. Four attempts were made: the planned trunk and matched branches (run 012), their balance on placement parasitics (run 010), the ECO's branch trims on extracted parasitics (run 014), and the lanes' mean counted at their pin slew with an added cell for one-cell chains (run 015, which closed `ring_clk`'s line, 14.8 to 8.8 ps). The next step is a trim by threshold voltage alone after the ECO's routing, which keeps each cell's footprint and wiring.
+- `clock_skew`: `clk`'s top share is 12.5 ps at SS against 12, at the row-0 symbol register `u_spine.u_sym_fanout.g_row[0].sym_s2_west[8]`; its branch sits 12.5 ps late at SS and 0.5 ps at FF against the lanes' mean. Everything else in the window passes: `clk` 11.1 ps at SS and 12.3 ps at FF against 30, `ring_clk` 5.6 and 0.9 ps, lane shares 11.3 and 10.4 ps against 18, `clk`'s top share 7.4 ps at FF and `ring_clk`'s 8.8 and 6.6 ps. The top's ECO trims every branch to within 8.7 ps before it routes the changed chains again, and that routing moved row 0's branch by about 4 ps. Four attempts were made: the planned trunk and matched branches (run 012), their balance on placement parasitics (run 010), the ECO's branch trims on extracted parasitics (run 014), and the lanes' mean counted at their pin slew with an added cell for one-cell chains (run 015, which closed `ring_clk`'s line, 14.8 to 8.8 ps). The next step is a trim by threshold voltage alone after the ECO's routing, which keeps each cell's footprint and wiring; tried without writing back on run 015's final database, it read row 0's branch at 7.5 ps (estimate).
 
 The chain outputs' earlier budget miss (`lane_budgets`, run 014) is closed: the chain hop budgets were derived again from the measured wire of the diagonal hop between rows (Specification, *Lane budgets*), and run 015 meets them.
 
