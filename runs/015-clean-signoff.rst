@@ -176,3 +176,19 @@ places. The chain inputs take up to 607.4 ps of their 650 ps (lane 0, ``scan_in[
 outputs up to 533.7 ps of their 700 ps (lane 3, ``scan_out[1]``, MY, flat slack +176.8 ps).
 ``make check-flat-timing`` judged the same databases on its own paths: setup +34.3 ps at SS, hold
 +4.1 ps at FF, every lane's budgets met in both orientations.
+
+Release runs
+------------
+
+After ``make signoff``, in the same folder and on the same databases, ``signoff run
+signoff/xpc_top.toml --release`` (6 threads, 40 minutes) ended::
+
+    SIGNOFF PASS xpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and then ``signoff run signoff/xpc_lane.toml --release`` (13 minutes)::
+
+    SIGNOFF PASS xpc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed in both, against the figures that run 015 wrote into ``runs/signoff.csv``. The
+top's run was made first, because its ``levels`` check reads the lane's sign-off report, which a
+lane run empties and writes again.

@@ -41,7 +41,7 @@ Not done or not checked: DRC ran on the sample of windows that sign-off draws. T
 
 ## Release 1.0
 
-Release 1.0 contains the RTL and testbench, the constraints by mode, the flow and ECO scripts of both levels, the sign-off configurations and pending list, the documents in `doc/` and the run records. Its figures come from run 015, one `make signoff` from an empty `build/`, in which every stage of the top and every judgement ran on commit `e415ae1` (the clone started two commits earlier, at `c67cafb`, and was brought forward during the lane's flow, before any stage that those commits touch; see `runs/015-clean-signoff.rst`). `make signoff` rebuilds both levels with their ECO stages, judges them and writes the hand-off views into `build/views`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF at each corner, the SDC of each mode, and for the lane its port budgets and pin order. Both levels pass their sign-off in this release, but the block as a whole is not signed off while the row of `signoff/pending` stands.
+Release 1.0 contains the RTL and testbench, the constraints by mode, the flow and ECO scripts of both levels, the sign-off configurations and pending list, the documents in `doc/` and the run records. Its figures come from run 015, one `make signoff` from an empty `build/`, in which every stage of the top and every judgement ran on commit `e415ae1` (the clone started two commits earlier, at `c67cafb`, and was brought forward during the lane's flow, before any stage that those commits touch; see `runs/015-clean-signoff.rst`). `make signoff` rebuilds both levels with their ECO stages, judges them and writes the hand-off views into `build/views`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF at each corner, the SDC of each mode, and for the lane its port budgets and pin order. Both levels pass their sign-off in this release, and `signoff run --release` on run 015's databases ended `SIGNOFF PASS xpc_top: 30 passed` and `SIGNOFF PASS xpc_lane: 29 passed`. The block as a whole is not signed off while the row of `signoff/pending` stands. To rebuild it: `make signoff` in a fresh clone with an empty `build/` (about three hours on 15 cores).
 
 ## Layout of the repository
 
@@ -70,7 +70,7 @@ The project's own checks cover what `signoff` does not measure: a four-state Ica
 |---|---|
 | `bash .ci/run` | The test command of CI. It runs `make ci`. |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its constraint gate and its floorplan and scan check, and `signoff run --early` at both levels. Ends with a line of passed and failed steps. |
-| `make signoff` | Both levels to GDS with their ECO stages, `signoff run` at both levels, `make views` and `make checks`, in two phases of two jobs each (the lane's sign-off beside the top's flow, the top's sign-off beside the views and checks). It takes about two and a half hours from an empty `build/` and ends with a line that names every step missed. `SIGNOFF_ARGS=--record` writes the figures of a closing run. |
+| `make signoff` | Both levels to GDS with their ECO stages, `signoff run` at both levels, `make views` and `make checks`, in two phases of two jobs each (the lane's sign-off beside the top's flow, the top's sign-off beside the views and checks). It took 2 hours 48 minutes from an empty `build/` in run 015 and ends with a line that names every step missed. `SIGNOFF_ARGS=--record` writes the figures of a closing run. |
 | `make views`, `make views-case` | The hand-off views of both levels and the flat timing reports in `build/views`, each read back once, and the read-back on its bad inputs, which must fail. |
 | `make checks`, `make check-cases` | The project's own checks, and each check on its bad input, which must fail. |
 | `make lane-place`, `make lane-final`, `make lane-abstract` | The lane through placement, to GDS with its ECO on the routed database (port-register clock delay cells, then hold), and its LEF, Liberty with pin slew limits and mean clock arrival for the top. |
