@@ -192,3 +192,21 @@ and then ``signoff run signoff/xpc_lane.toml --release`` (13 minutes)::
 ``record`` passed in both, against the figures that run 015 wrote into ``runs/signoff.csv``. The
 top's run was made first, because its ``levels`` check reads the lane's sign-off report, which a
 lane run empties and writes again.
+
+Run 016: the same make signoff as a new user
+--------------------------------------------
+
+``make signoff`` (without ``--record``) was run again in a second fresh clone, of commit
+``e415ae1`` itself and with no pull, and an empty ``build/``, from 01:26 to 04:18 (2 hours 51
+minutes, sharing the machine with run 015's second phase, its release runs and CI). Its
+``runs/signoff.csv`` held run 014's top figures, which the ``record`` check compares within 2%. It
+ended as run 015 did::
+
+    SIGNOFF PASS xpc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: missed checks
+
+Every figure of both sign-off reports (94 at each level, run times aside) equals run 015's, and
+so do the flat timing summary and every line of the project's checks, ``clk``'s top share of 12.5 ps
+at SS included. The README's figures and verdicts, taken from run 015, therefore hold for this run
+too.

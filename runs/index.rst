@@ -158,6 +158,14 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 0
      - 0 in sign-off's sample
      - 2,337 (spine)
+   * - 016
+     - both
+     - ``make signoff`` from a second clean clone of ``e415ae1``: every figure and verdict equal to run 015's
+     - +34.3 / 0 (lane), +31.1 / 0 (top)
+     - +4.1 (lane), +6.5 (top)
+     - 0
+     - 0 in sign-off's sample
+     - 2,462 (lane), 2,337 (spine)
    * - flat
      - both
      - ``make views`` on run 015 (``make check-flat-timing``: +34.3 / +4.1)

@@ -37,7 +37,7 @@ This stands in `signoff/pending`, as the project's own key:
 
 The chain outputs' earlier budget miss (`lane_budgets`, run 014) is closed: the chain hop budgets were derived again from the measured wire of the diagonal hop between rows (Specification, *Lane budgets*), and run 015 meets them.
 
-Not done or not checked: DRC ran on the sample of windows that sign-off draws. The scan shift simulation and flat timing are the project's own checks and ran within `make signoff`. The flow's own constraints keep the earlier chain budgets (400 ps in, 500 ps out), looser inside the lane than sign-off's.
+Run 016 repeated `make signoff` in a second fresh clone of `e415ae1`, as a new user would, and gave every figure and verdict of run 015 at both levels and in the project's checks. Not done or not checked: DRC ran on the sample of windows that sign-off draws. The scan shift simulation and flat timing are the project's own checks and ran within `make signoff`. The flow's own constraints keep the earlier chain budgets (400 ps in, 500 ps out), looser inside the lane than sign-off's.
 
 ## Release 1.0
 
