@@ -5,4 +5,5 @@ export TMPDIR := /tmp
 .PHONY: all
 all: signoff
 
-include $(sort $(wildcard mk/*.mk))
+include mk/release.mk
+include $(filter-out mk/release.mk,$(sort $(wildcard mk/*.mk)))

@@ -1,7 +1,10 @@
 # the project's own checks, for the targets that the sign-off command does not measure
 
 CHECK_LANE_RESULTS := build/xpc_lane/results/asap7/xpc_lane/eco
-CHECK_TOP_RESULTS := build/xpc_top/results/asap7/xpc_top/eco
+CHECK_TOP_RESULTS = $(TOP_JUDGED)
+
+# the lanes' orientations for flat timing, from the judged top's own DEF
+export FLAT_TOP_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
 
 # databases to judge, by default each level's latest stage
 CHECK_LANE_ODB ?= $(lastword $(sort $(wildcard $(CHECK_LANE_RESULTS)/[1-6]_[a-z]*.odb)))

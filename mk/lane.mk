@@ -25,6 +25,7 @@ LANE_INPUTS_floorplan = $(addprefix flow/xpc_lane/, outline.tcl pins.tcl macros.
 LANE_INPUTS_place = $(addprefix flow/xpc_lane/, scan_chains.tcl report_place.tcl)
 LANE_INPUTS_later = $(LANE_CONFIG) $(addprefix flow/xpc_lane/, cts_prepare.tcl cts_repair.tcl scan_reorder.tcl)
 LANE_INPUTS_eco = $(addprefix flow/xpc_lane/, eco_clock.tcl port_skew.tcl eco.tcl)
+LANE_INPUTS_abstract = flow/xpc_lane/views.tcl
 
 # A stamp holds the hashes of a stage's inputs and the flow's command line, and is rewritten
 # only when they change, so its date moves with the content and not with a checkout.
@@ -91,7 +92,7 @@ LANE_ABSTRACT_FROM ?= 6_final
 LANE_ABSTRACT_STAGE := $(if $(filter 6_final,$(LANE_ABSTRACT_FROM)),eco,place)
 LANE_ABSTRACT_VARIANT := $(if $(filter 6_final,$(LANE_ABSTRACT_FROM)),eco,base)
 
-$(LANE_VIEWS)/xpc_lane.lef: $(LANE_STAMPS)/$(LANE_ABSTRACT_STAGE).done flow/xpc_lane/views.tcl
+$(LANE_VIEWS)/xpc_lane.lef: $(LANE_STAMPS)/$(LANE_ABSTRACT_STAGE).done $(LANE_STAMPS)/abstract.sha256
 	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_ABSTRACT_FROM) VIEW_DIR=$(LANE_VIEWS) \
 	    $(LANE_ORFS) FLOW_VARIANT=$(LANE_ABSTRACT_VARIANT) run RUN_SCRIPT=flow/xpc_lane/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \

@@ -8,7 +8,7 @@ SIGNOFF_MISSES := build/signoff_misses
 .PHONY: signoff signoff-lane signoff-top signoff-checks
 signoff:
 	@rm -rf $(SIGNOFF_MISSES) && mkdir -p $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory -j 2 signoff-lane top-final
+	$(MAKE) --no-print-directory -j 2 signoff-lane $(TOP_JUDGED_STAGE)
 	$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
 	@if [ -n "$$(ls $(SIGNOFF_MISSES))" ]; then echo "make signoff: missed $$(ls $(SIGNOFF_MISSES) | tr '\n' ' ')"; exit 1; fi
 	@echo "make signoff: every step passed"
@@ -16,9 +16,14 @@ signoff:
 signoff-lane: lane-final
 	signoff run signoff/xpc_lane.toml -j 6 $(SIGNOFF_ARGS) || touch $(SIGNOFF_MISSES)/xpc_lane
 
-signoff-top: top-final
-	signoff run signoff/xpc_top.toml -j 6 $(SIGNOFF_ARGS) || touch $(SIGNOFF_MISSES)/xpc_top
+signoff-top: $(TOP_JUDGED_STAGE)
+	signoff run $(TOP_SIGNOFF) -j 6 $(SIGNOFF_ARGS) || touch $(SIGNOFF_MISSES)/xpc_top
 
-signoff-checks: top-final
+signoff-checks: $(TOP_JUDGED_STAGE)
 	$(MAKE) --no-print-directory views || touch $(SIGNOFF_MISSES)/views
 	$(MAKE) --no-print-directory checks || touch $(SIGNOFF_MISSES)/checks
+
+# release 1.0 rebuilt and judged as it was released
+.PHONY: signoff-1.0
+signoff-1.0:
+	$(MAKE) --no-print-directory signoff RELEASE=1.0

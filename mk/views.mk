@@ -6,12 +6,12 @@ VIEWS_LANE := $(VIEWS)/xpc_lane
 VIEWS_TOP := $(VIEWS)/xpc_top
 VIEWS_FLAT := $(VIEWS)/flat
 
-# Each level's final database and the lane's abstract, as lane-final, lane-abstract and top-final
-# leave them. With VIEWS_SOURCES empty, the views are made from these files as they stand.
-VIEWS_SOURCES ?= lane-final lane-abstract top-final
+# Each level's final database and the lane's abstract, as lane-final, lane-abstract and the judged
+# release's top stage leave them. With VIEWS_SOURCES empty, the views are made from these files as they stand.
+VIEWS_SOURCES ?= lane-final lane-abstract $(TOP_JUDGED_STAGE)
 VIEWS_LANE_RESULTS ?= $(or $(LANE_ECO),$(LANE_RESULTS))
 VIEWS_LANE_ABSTRACT ?= $(LANE_VIEWS)
-VIEWS_TOP_RESULTS ?= $(TOP_ECO)
+VIEWS_TOP_RESULTS ?= $(TOP_JUDGED)
 VIEWS_TOP_LANE_VIEWS ?= $(TOP_LANE_VIEWS)
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 VIEWS_SRAM_LIB := $(VIEWS_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
