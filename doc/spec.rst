@@ -493,7 +493,9 @@ Port budgets at both levels count from the mean clock arrival at the registers o
 
 With the structure above, the lanes' clock pins are reached within 12.9 ps of each other at SS (370.4 to 383.3 ps), and the mean arrival at the lanes' registers is 5.2 ps ahead of the spine's at SS and 3.3 ps behind it at FF (flow report of run 012). The insertion delay at the spine's registers is 700.9 ps at SS and 389.2 ps at FF. The stock tree of runs 007 and 008 had reached the lanes of rows 0 and 3 about 100 ps after those of rows 1 and 2, with 647.0 ps at SS. Those are the flow's figures on placement parasitics. The window as built is given in the table above.
 
-The taps are balanced on placement parasitics, and extraction of the routed top moves the branches by up to 25.6 ps against the lanes' registers (run 015: north strip 25.6 ps, south strip 18.1 ps, row 1 13.5 ps, row 0 12.6 ps). The top's ECO therefore sizes the last two cells of each branch's delay chain again on extracted parasitics, in turn and twice, for the least distance of the branch's port registers from the lanes' registers at SS and FF. A branch still more than 6 ps off gets one more delay cell ahead of the last where that helps, and a chain of one cell, as the ring root's, gets it ahead of that cell. In run 015 six of the seven branches took one, and every branch then lies within 8.7 ps, measured in the ECO's session before its nets are routed again. The routing that follows moved row 0's branch by about 4 ps at SS, to 12.5 ps late against the block's mean in the flat timing, over the top's share of 12 ps (pending list).
+The taps are balanced on placement parasitics, and extraction of the routed top moves the branches by up to 25.6 ps against the lanes' registers (run 015: north strip 25.6 ps, south strip 18.1 ps, row 1 13.5 ps, row 0 12.6 ps). The top's ECO therefore sizes the last two cells of each branch's delay chain again on extracted parasitics, in turn and twice, for the least distance of the branch's port registers from the lanes' registers at SS and FF. A branch still more than 6 ps off gets one more delay cell ahead of the last where that helps, and a chain of one cell, as the ring root's, gets it ahead of that cell. In run 015 six of the seven branches took one, and every branch then lies within 8.7 ps, measured in the ECO's session before its nets are routed again. The routing that follows moved row 0's branch by about 4 ps at SS, to 12.5 ps late against the block's mean in the flat timing, over the top's share of 12 ps (run 015).
+
+Release 1.1 trims that result on the top's final database itself (``make top-trim``). The last two cells of each branch's chain take whichever of their three threshold-voltage flavors (R, L, SL) brings the branch's port registers nearest the lanes' mean arrival at SS and FF, read on that database's own extraction, with the lanes' pin slew counted as in the ECO. All nine combinations are tried for each branch, and a branch that none improves keeps its cells. A flavor has the footprint, pins and pin shapes of the others, so no wire is routed again and the reading after the swap is the final one. Seven of the 14 cells changed, and row 0's branch went from 12.5 ps late at SS to within 7.5 ps at either corner. Every branch then lies within 8.7 ps, and a new extraction of the trimmed database reads each branch as the trim did (run 017).
 
 Matching every branch to the strips does not shorten the insertion delay, so the input port registers still need hold delay for the 5% derate on their clock path. The tree is kept short and matched rather than fast at one end (Design review, R16). After the stock tree the top's hold repair inserted 2,095 delay cells, 2,090 of them HB4xp67 (run 007). Hold is now repaired with HB1xp67 to HB3xp67 only, because HB4xp67 adds about 40 ps at FF against a typical need of 25 ps and costs about 110 ps of setup at SS.
 
@@ -830,11 +832,11 @@ The sign-off command is configured for both levels. It covers the testbench on R
 * a scan shift simulation through every chain of both levels' final netlists (``make check-scan``),
 * a short four-state simulation (Icarus) in which no control output is unknown after reset (``make check-fourstate``),
 * flat timing of both levels with extracted parasitics and all eight lane contexts, in which every boundary path meets its budget (``make check-flat-timing``, and the flat timing reports of the views),
-* the flat clock window of 30 ps at SS and FF (``make check-clock-skew``),
+* the flat clock window of 30 ps at SS and FF, and each level's share of it, 18 ps for a lane's port registers about that lane's mean and 12 ps for the top's (``make check-clock-skew``),
 * the SLVT share at each level and in the whole block (``make check-slvt``),
 * the floorplan and scan check of the placed lane in CI (utilization, aspect ratio, macro orientation, keep-outs, pin sides, layers and order, the jogs and crossings of the mirrored pair, clock pin position, routing layers and scan flip-flops).
 
-Each has a bad input of its own in ``tests/cases``, on which ``make check-cases`` requires it to fail. No script of the project checks the top's strip and channel widths or each level's share of the clock window, which are read from the flow's reports. The lane's pin-order view lists every shared net's jog in each row of the placed top, and no check fails on it yet.
+Each has a bad input of its own in ``tests/cases``, on which ``make check-cases`` requires it to fail. No script of the project checks the top's strip and channel widths, which are read from the flow's reports. The lane's pin-order view lists every shared net's jog in each row of the placed top, and no check fails on it yet.
 
 The findings of the design review and the runs that cover them are listed in the Design review.
 
