@@ -140,4 +140,4 @@ The architecture was reviewed before any design work by working concrete cases t
 
 The review of the changes after the first full pass found no fault in the new scan order at the top. Stitching rewires only the ``scan_out`` ports, chain 4 stays in ``ring_clk`` at both levels, and the long hop from lane 7 to ``scan_out`` goes away. It found the frozen outlines consistent with the specification (1.50:1, 51.8% at the floorplan, 8 µm channels, both die areas under their goals).
 
-The bench runs named above pass at both levels. Of the flow runs, sign-off's timing, clock and drop checks and the project's flat timing and skew scripts still report misses, which stand in the pending list with their figures and are recorded in the runs table.
+The bench runs named above pass at both levels. The flow runs' misses are recorded in the runs table, and run 017 passes sign-off at both levels and every one of the project's own checks.

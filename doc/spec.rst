@@ -481,15 +481,15 @@ Port budgets at both levels count from the mean clock arrival at the registers o
    * - Lane partition
      - 18 ps
      - 11.3 ps at SS, 10.4 ps at FF (``ring_clk`` 11.1 and 10.0 ps)
-     - run 015, ``make check-clock-skew``
+     - run 017, ``make check-clock-skew``
    * - Top (lanes' means, spine registers at ports and lane pins)
      - 12 ps
-     - 12.5 ps at SS (over, row 0's branch), 7.4 ps at FF; ``ring_clk`` 8.8 and 6.6 ps
-     - run 015, ``make check-clock-skew``
+     - 9.0 ps at SS, 7.5 ps at FF; ``ring_clk`` 9.0 and 6.5 ps (release 1.0, run 015: 12.5 ps at SS, row 0's branch)
+     - run 017, ``make check-clock-skew``
    * - Flat, both levels
      - 30 ps
-     - 11.1 ps at SS, 12.3 ps at FF (``ring_clk`` 5.6 and 0.9 ps)
-     - run 015, ``make check-clock-skew``
+     - 11.0 ps at SS, 12.3 ps at FF (``ring_clk`` 1.1 and 2.1 ps)
+     - run 017, ``make check-clock-skew``
 
 With the structure above, the lanes' clock pins are reached within 12.9 ps of each other at SS (370.4 to 383.3 ps), and the mean arrival at the lanes' registers is 5.2 ps ahead of the spine's at SS and 3.3 ps behind it at FF (flow report of run 012). The insertion delay at the spine's registers is 700.9 ps at SS and 389.2 ps at FF. The stock tree of runs 007 and 008 had reached the lanes of rows 0 and 3 about 100 ps after those of rows 1 and 2, with 647.0 ps at SS. Those are the flow's figures on placement parasitics. The window as built is given in the table above.
 

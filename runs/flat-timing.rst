@@ -1,7 +1,25 @@
 Flat timing across both levels
 ==============================
 
-The hand-off views and the flat timing reports were made by ``make views`` within the ``make signoff`` of run 015, from the lane's final database (after its ECO) and the top's final database (after its ECO). Both netlists were written from these databases and both were extracted with the platform's rules. The top's SPEF and one copy of the lane's SPEF for each instance are joined into one SPEF of the block (``scripts/views_stitch.py``), in which every partition pin is an inner node of the top's net. One ``sta`` session for each mode and corner links the top's netlist to the lane's, reads that SPEF and the top's constraints as handed off, and adds the lane's environment for the memories' 10% derate. Setup is timed at SS and hold at FF. Every lane port is judged against its budget in the lane's sign-off configuration, counted from the mean clock arrival at that lane's own registers: an input at its first cells inside the lane, an output at its driver there. The ports fall into three classes in each of the eight lane contexts (spine to lane, lane to spine, lane to top port), and the top's inputs that end in the spine form a fourth. The full reports are in ``build/views/flat``: a summary table, the worst path of each class for every lane, and the 50 worst paths of each run.
+The hand-off views and the flat timing reports were made by ``make views`` within the ``make signoff`` of run 017, from the lane's final database (after its ECO) and the top's final database (after its ECO and the trim of release 1.1). Both netlists were written from these databases and both were extracted with the platform's rules. The top's SPEF and one copy of the lane's SPEF for each instance are joined into one SPEF of the block (``scripts/views_stitch.py``), in which every partition pin is an inner node of the top's net. One ``sta`` session for each mode and corner links the top's netlist to the lane's, reads that SPEF and the top's constraints as handed off, and adds the lane's environment for the memories' 10% derate. Setup is timed at SS and hold at FF. Every lane port is judged against its budget in the lane's sign-off configuration, counted from the mean clock arrival at that lane's own registers: an input at its first cells inside the lane, an output at its driver there. The ports fall into three classes in each of the eight lane contexts (spine to lane, lane to spine, lane to top port), and the top's inputs that end in the spine form a fourth. The full reports are in ``build/views/flat``: a summary table, the worst path of each class for every lane, and the 50 worst paths of each run.
+
+Results of run 017
+------------------
+
+.. list-table:: Whole block
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``func``
+     - +30.8 at ``u_spine.u_sym_fanout.sym_s1_data[186]``, TNS 0
+     - +4.1 at ``u_lane3/u_learn/u_history/g_row[78].entry[6]``, TNS 0
+   * - ``shift``
+     - +160.9
+     - +4.4 at ``u_lane0/u_table_bank/g_phase[13].correction_p3[0]``
+
+No lane port is over its budget at SS or FF in any of the eight places, R0 and MY, in either mode. The chain inputs between lanes take up to 607.7 ps of their 650 ps in the ``func`` mode (lane 0, ``scan_in[3]``), and the chain outputs up to 533.7 ps of their 700 ps (lane 3, ``scan_out[1]``, MY, flat slack +176.8 ps). The top's inputs that end in the spine keep +30.8 ps of setup (``sym_data[186]``, 500 ps budget) and +11.8 ps of hold (``err_data[3]``). The trim moved the top's clock branches by a few picoseconds, so these figures differ from run 015's by at most 2.3 ps. ``make check-flat-timing`` passed on the same databases (setup +34.3 ps at SS, hold +4.1 ps at FF, on its own path search).
 
 Results of run 015
 ------------------
