@@ -29,3 +29,18 @@ xpc_top,setup_slack_ns,0.031082
 xpc_top,synth_cells,5880
 xpc_top,timed_endpoints,16506
 xpc_top,wire_length_um,622571
+xpc_top-trim,bench_latency_cycles,8
+xpc_top-trim,bench_symbols_per_cycle_per_phase,8
+xpc_top-trim,cell_area_um2,2337.39
+xpc_top-trim,core_area_um2,155544
+xpc_top-trim,die_area_um2,155873
+xpc_top-trim,excepted_endpoints,144
+xpc_top-trim,exceptions,6
+xpc_top-trim,hold_slack_ns,0.006499
+xpc_top-trim,max_delays_ns,1
+xpc_top-trim,period_ns,1
+xpc_top-trim,power_mw,271.33
+xpc_top-trim,setup_slack_ns,0.030777
+xpc_top-trim,synth_cells,5880
+xpc_top-trim,timed_endpoints,16506
+xpc_top-trim,wire_length_um,622571
