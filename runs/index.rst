@@ -166,6 +166,30 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 0
      - 0 in sign-off's sample
      - 2,462 (lane), 2,337 (spine)
+   * - 017
+     - both
+     - release 1.1: ``make signoff`` from a clean checkout with the top's trim, SIGNOFF PASS for the lane and the trimmed top, every project check passes
+     - +34.3 / 0 (lane), +30.8 / 0 (top)
+     - +4.1 (lane), +6.5 (top)
+     - 0
+     - 0 in sign-off's sample
+     - 2,462 (lane), 2,337 (spine)
+   * - 018
+     - both
+     - XX
+     - XX
+     - XX
+     - 0
+     - XX
+     - XX
+   * - flat
+     - both
+     - ``make views`` on run 017 (``make check-flat-timing``: +34.3 / +4.1)
+     - +30.8 / 0
+     - +4.1
+     - not applicable
+     - not applicable
+     - not applicable
    * - flat
      - both
      - ``make views`` on run 015 (``make check-flat-timing``: +34.3 / +4.1)
