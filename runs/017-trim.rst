@@ -125,7 +125,7 @@ slew 44.8 ps at TT, mutants 30 of 30 and 19 of 20, and DRC clean in 325 of 1,625
 ``signoff run --release`` ended::
 
     SIGNOFF PASS xpc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    RELEASE_TOP
+    SIGNOFF PASS xpc_top-trim: 31 passed; not applicable: antenna, rebuilt, faults
 
 The first release run of the trimmed top failed one check::
 
@@ -135,7 +135,7 @@ The first release run of the trimmed top failed one check::
 It had started in the same second as the lane's release run, which empties the lane's report
 folder when it starts, and every other check passed. Once the lane's run had ended with PASS on
 the same GDS (hash ``073fc799...`` for the lane's final GDS and the top's copy of it), the top's
-release run was started again, alone, and gave the line above.
+release run was started again and gave the line above.
 
 .. list-table:: Frozen figures against release 1.0's final top (``[frozen]`` and goals of ``signoff/xpc_top_trim.toml``)
    :header-rows: 1
@@ -257,7 +257,17 @@ ECO's router, and make stopped after 2 hours 17 minutes::
 The lane's stages and the top's flow up to its routed database had finished (the lane's sign-off
 ``SIGNOFF PASS xpc_lane: 28 passed``, lock included). The same command was started again in the
 same folder at 12:44. It ran the lane's sign-off again and every stage from the top's ECO on,
-since the earlier stages were current by content. RUN018
+since the earlier stages were current by content, and ended at 14:41 (1 hour 57 minutes)::
+
+    SIGNOFF PASS xpc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS xpc_top-trim: 30 passed; not applicable: antenna, rebuilt, faults, record
+    5 passed, 0 failed
+    make signoff: every step passed
+
+Its final databases of the lane's partition, release 1.0's top and the trimmed top have the same
+SHA-256 as run 017's, the trim swapped the same seven cells, the rows that ``--record`` wrote in
+``runs/signoff.csv`` equal run 017's, and so do the flat timing summary and every line of the
+clock window. The README's verdicts and figures stand as written.
 
 Not done or not checked
 -----------------------

@@ -176,12 +176,12 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 2,462 (lane), 2,337 (spine)
    * - 018
      - both
-     - XX
-     - XX
-     - XX
+     - ``make signoff`` from a second clean clone beside the lock, stopped once by the OOM killer at the top's ECO and resumed; every figure and verdict equal to run 017's
+     - +34.3 / 0 (lane), +30.8 / 0 (top)
+     - +4.1 (lane), +6.5 (top)
      - 0
-     - XX
-     - XX
+     - 0 in sign-off's sample
+     - 2,462 (lane), 2,337 (spine)
    * - flat
      - both
      - ``make views`` on run 017 (``make check-flat-timing``: +34.3 / +4.1)

@@ -2,7 +2,7 @@
 
 Stromboli-XPC is the cross-lane crosstalk precompensator slice of a PAM4 optical transmit DSP, in ASAP7 at a 1.0 GHz core clock. Every cycle it takes 16 phases of symbols for each of eight lanes and turns each symbol into an 8-bit DAC code, adding a correction read from a 1,024-entry table that is indexed by the symbol's neighbours in time and in the two adjacent lanes. The tables learn in place from the errors of an observation receiver. A control ring on its own 100 MHz clock reaches the configuration, the counters and the learning accumulators, and the 513-bit receive bus passes up the spine in exactly three stages. The block is eight hardened lane partitions (`xpc_lane`, 18 SRAMs each, 144 in all) in four mirrored rows around a spine (`xpc_top`).
 
-![Routed top level, run 015](runs/xpc_top.png)
+![Routed top level, run 015 (release 1.0; the trim of release 1.1 changes no shape drawn here)](runs/xpc_top.png)
 
 Release 1.1 is signed off as a whole. In run 017, one `make signoff` from a clean checkout, the lane's sign-off ends `SIGNOFF PASS xpc_lane`, the top's ends `SIGNOFF PASS xpc_top-trim` with its frozen goals met, and every one of the project's own checks passes on the top's final database. Release 1.1 is release 1.0 with one timing ECO on the top: the threshold voltage of seven clock-chain cells, which brings the spine's row-0 registers within the top's share of the clock window. The RTL is frozen; the one change since the first full pass, the history's read select decoded a cycle earlier, came from the lane's sign-off (run 009).
 
@@ -46,7 +46,7 @@ Measured on release 1.1 in run 017, the top after its trim (`make top-trim`).
 
 Release 1.1 keeps release 1.0's RTL, constraints, flow and ECO scripts as they are and adds one stage on the top's final database, `make top-trim` (`flow/xpc_top/trim.tcl`). It copies release 1.0's final top (`build/xpc_top/results/asap7/xpc_top/eco/6_final.odb`) with its SDC and extraction into a flow variant of its own. There it tries every threshold-voltage flavor of the last two cells of each clock branch's delay chain and keeps, for each branch, the combination whose port registers lie nearest the lanes' mean arrival at SS and FF. A new extraction of the result is then read once more (`flow/xpc_top/trim_check.tcl`). Seven of the 14 cells changed. Row 0's branch went from 12.5 ps at SS to 7.5 ps, and the flat window's top share from 12.5 ps to 9.0 ps (Specification, *Port registers*). The trim has its own sign-off configuration, `signoff/xpc_top_trim.toml` (name `xpc_top-trim`), with the top's locked limits, its modes and lane views, a `[frozen]` table on release 1.0's final top and goals on the frozen figures. `make signoff`, `make views` and `make checks` judge the trimmed top.
 
-The figures above come from run 017, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` on commit `b7ecaab`; later commits change documents, records and the pending list only. `signoff run --release` passed on run 017's databases for the lane and for the trimmed top (see `runs/017-trim.rst`). Run 018 repeated `make signoff` from a second fresh clone (commit `d90ab40`) and gave the same verdicts and figures. A clean `make signoff` has taken 2 hours 48 minutes to 3 hours 58 minutes (runs 015 and 016, the release review's rebuild of release 1.0, and runs 017 and 018). To rebuild release 1.1: `make signoff` in a fresh clone with an empty `build/`.
+The figures above come from run 017, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` on commit `b7ecaab`, whose code release 1.1 keeps; later commits change documents, records and the pending list only. Beside the specification's lock, `signoff run --release` on run 017's databases ended `SIGNOFF PASS xpc_lane: 29 passed` and `SIGNOFF PASS xpc_top-trim: 31 passed` (`runs/017-trim.rst`). Run 018 repeated `make signoff` from a second fresh clone beside the lock. The OOM killer stopped it once at the top's ECO, with two other runs beside it, and the same command, run again, finished it; its databases, verdicts and figures equal run 017's and this README's. A clean `make signoff` took 2 hours 48 minutes alone (run 015), 2 hours 51 minutes (run 016), 3 hours 58 minutes in the release review's rebuild of release 1.0, and 3 hours 20 minutes with another run beside it (run 017). To rebuild release 1.1: `make signoff` in a fresh clone with an empty `build/`.
 
 ## Release 1.0
 
