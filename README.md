@@ -46,7 +46,7 @@ Measured on release 1.1 in run 017, the top after its trim (`make top-trim`).
 
 Release 1.1 keeps release 1.0's RTL, constraints, flow and ECO scripts as they are and adds one stage on the top's final database, `make top-trim` (`flow/xpc_top/trim.tcl`). It copies release 1.0's final top (`build/xpc_top/results/asap7/xpc_top/eco/6_final.odb`) with its SDC and extraction into a flow variant of its own. There it tries every threshold-voltage flavor of the last two cells of each clock branch's delay chain and keeps, for each branch, the combination whose port registers lie nearest the lanes' mean arrival at SS and FF. A new extraction of the result is then read once more (`flow/xpc_top/trim_check.tcl`). Seven of the 14 cells changed. Row 0's branch went from 12.5 ps at SS to 7.5 ps, and the flat window's top share from 12.5 ps to 9.0 ps (Specification, *Port registers*). The trim has its own sign-off configuration, `signoff/xpc_top_trim.toml` (name `xpc_top-trim`), with the top's locked limits, its modes and lane views, a `[frozen]` table on release 1.0's final top and goals on the frozen figures. `make signoff`, `make views` and `make checks` judge the trimmed top.
 
-The figures above come from run 017, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` on commit `b7ecaab`, whose code release 1.1 keeps; later commits change documents, records and the pending list only. Beside the specification's lock, `signoff run --release` on run 017's databases ended `SIGNOFF PASS xpc_lane: 29 passed` and `SIGNOFF PASS xpc_top-trim: 31 passed` (`runs/017-trim.rst`). Run 018 repeated `make signoff` from a second fresh clone beside the lock. The OOM killer stopped it once at the top's ECO, with two other runs beside it, and the same command, run again, finished it; its databases, verdicts and figures equal run 017's and this README's. A clean `make signoff` took 2 hours 48 minutes alone (run 015), 2 hours 51 minutes (run 016), 3 hours 58 minutes in the release review's rebuild of release 1.0, and 3 hours 20 minutes with another run beside it (run 017). To rebuild release 1.1: `make signoff` in a fresh clone with an empty `build/`.
+The figures above come from run 017, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` on commit `b7ecaab`, whose code release 1.1 keeps; later commits change documents, records and the pending list only. Beside the specification's lock, `signoff run --release` on run 017's databases ended `SIGNOFF PASS xpc_lane: 29 passed` and `SIGNOFF PASS xpc_top-trim: 31 passed` (`runs/017-trim.rst`). Run 018 repeated `make signoff` from a second fresh clone beside the lock. The OOM killer stopped it once at the top's ECO, with two other runs beside it, and the same command, run again, finished it; its databases, verdicts and figures equal run 017's and this README's. A clean `make signoff` took 2 hours 48 minutes alone (run 015), 2 hours 51 minutes (run 016), 3 hours 58 minutes in the release review's rebuild of release 1.0, and 3 hours 20 minutes with another run beside it (run 017). Release 1.1 is the commit that brings this section to its final form, with the code of `b7ecaab`. To rebuild it: `make signoff` in a fresh clone with an empty `build/`.
 
 ## Release 1.0
 
