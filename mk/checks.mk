@@ -44,6 +44,15 @@ check-flat-timing: build/views/stamps/flat.done
 check-clock-skew: build/views/stamps/flat.done
 	scripts/check_flat.sh skew
 
+# the top's hold delay cells by port group, at most 1,000 from release 1.2 on
+check-hold-cells:
+	HOLD_TOP_ODB=$(CHECK_TOP_ODB) openroad -exit -no_init -threads 1 scripts/check_hold_cells.tcl
+
+# clock insertion delay by segment at SS and FF on the flat views, in build/reports/clock_breakdown
+.PHONY: clock-breakdown check-hold-cells check-hold-cells-case
+clock-breakdown: build/views/stamps/flat.done
+	CLOCK_LANE_ODB=$(CHECK_LANE_ODB) CLOCK_TOP_ODB=$(CHECK_TOP_ODB) scripts/clock_breakdown.sh
+
 # Each check must fail on its bad case from tests/cases, and with the result line given here.
 # $(call expect_failure,command,pattern of that line)
 expect_failure = mkdir -p build/checks; { $(1); } > build/checks/$@.log 2>&1; status=$$?; \
@@ -66,3 +75,6 @@ check-flat-timing-case:
 
 check-clock-skew-case:
 	@$(call expect_failure,CHECK_CASE=tests/cases/flat_late_lane_clock.tcl scripts/check_flat.sh skew,^FAIL clk port registers at SS: .*worst u_lane5/)
+
+check-hold-cells-case:
+	@$(call expect_failure,CHECK_CASE=tests/cases/hold_cells_added.tcl $(MAKE) --no-print-directory check-hold-cells,^FAIL xpc_top hold delay cells: .*rxd_in)

@@ -182,6 +182,14 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 0
      - 0 in sign-off's sample
      - 2,462 (lane), 2,337 (spine)
+   * - 019
+     - both
+     - release 1.1 measured on run 017's databases: clock insertion by segment at SS and FF, the top's hold delay cells by port group (2,007), power by group
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
    * - flat
      - both
      - ``make views`` on run 017 (``make check-flat-timing``: +34.3 / +4.1)
