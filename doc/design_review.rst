@@ -141,3 +141,58 @@ The architecture was reviewed before any design work by working concrete cases t
 The review of the changes after the first full pass found no fault in the new scan order at the top. Stitching rewires only the ``scan_out`` ports, chain 4 stays in ``ring_clk`` at both levels, and the long hop from lane 7 to ``scan_out`` goes away. It found the frozen outlines consistent with the specification (1.50:1, 51.8% at the floorplan, 8 µm channels, both die areas under their goals).
 
 The bench runs named above pass at both levels. The flow runs' misses are recorded in the runs table, and run 017 passes sign-off at both levels and every one of the project's own checks.
+
+Review of the release 1.2 clock plan
+------------------------------------
+
+The plan for release 1.2, a shorter clock at both levels and a smaller hold repair at the top, was reviewed twice in the same way. Rows R18 to R21 come from the review of the first plan, and rows R22 to R25 from the review of the clock plan in the Specification, *Clock distribution*, before the rebuild, from the requirements and that plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R18
+     - At most 1,000 hold delay cells at the top does not follow from a shorter clock alone. Input delays count from a reference register with no reconvergence credit, so the derates take about 10% of the insertion delay, and at 315 ps at FF the count would fall from about 1,950 to about 1,400.
+     - high
+     - The limit stands. Each input net gets one delay cell sized to its need, where the resizer stacked two or more (Specification, *Port registers*).
+     - ``make check-hold-cells`` on the judged top, counted by port group, and the top's sign-off setup and hold
+   * - R19
+     - The clock latency could be read about 50 ps apart on one database (driving cell, early, late or midway arrival), and was set at SS alone, while the hold cost is set at FF.
+     - medium
+     - The figure is the flat mean that ``make check-clock-skew`` prints with the SDC's driving cell, at most 560 ps at SS and 315 ps at FF.
+     - ``make check-clock-skew``, which fails above either figure
+   * - R20
+     - The block's power cannot see a rebuilt lane, because the top loads each lane with a fixed 30.4 mW, and the top's static drop would be judged on the old lane current.
+     - medium
+     - The top's lane load is the rebuilt lane's own sign-off power less the 99.3 mW that the SRAM view adds, with goals of at most 129.8 mW on the lane and 271.3 mW on the block.
+     - Power and static drop in both levels' sign-off
+   * - R21
+     - The baseline of about 1,950 hold cells stood in no run record, and the hold cells were named as most of the spine's growth, where the 2,464 port buffers are the larger part.
+     - low
+     - The baseline was counted by port group on release 1.1's final top (2,007, run 019), and the growth restated from the placed cells by group.
+     - Run 019
+   * - R22
+     - One cell per input net cannot bring the count under 1,000 at the flow's hold margin of 10 ps. HB4xp67, the largest delay cell, adds 41.7 ps on a rising edge at FF with the early derate, against a need of about 32 ps on the mean bit and 42 ps on the worst with the margin, so about half the bits would take a second cell, and 906 input bits leave fewer than 100 cells for every other hold path.
+     - high
+     - The flow mends hold to 4 ps, the margin that the ECO keeps on extracted parasitics, and an input buffer that drives one pin is a BUFx2 in place of a BUFx6f. At the tree stage the top then took 911 cells, one on each input net and none from the resizer (run 020).
+     - ``make check-hold-cells`` on the judged top, and the top's sign-off hold
+   * - R23
+     - SLVT clock cells break the lane's power goal. Their internal energy in the TT tables is 34 to 59% above RVT's (BUFx12 into 30 fF, 2.60 against 3.53 fJ), which the plan's leakage figure left out, and the lane had 0.05 mW of room under 129.8 mW.
+     - high
+     - Confirmed by a lane built with an SLVT tree, which drew 130.57 mW at TT (run 020). The lane's tree and the top's chains and trees below them are LVT, and the lane's tree is built without the tree builder's dummy loads. A lane with an LVT tree built through drew 129.58 mW (run 021). Only the top's trunks, branches and taps, about 50 cells, stay SLVT.
+     - The lane's and the block's power goals in sign-off
+   * - R24
+     - Cells over 60 ps of slew at SS stand in the candidate lists: HB1xp67 as a chain's last cell gives 70 ps into 3.1 fF, and the strips' chains must reach registers 80 µm away.
+     - medium
+     - The limit is sign-off's 60 ps at TT, and the project's constraints set no clock-path transition limit. A chain's last cell drives only the root buffer that the tree builder places beside it (1.2 to 2.4 fF at the tree stage, run 020), and the tree builder buffers the way to the strips' registers.
+     - Clock slew in both levels' sign-off (``electrical``)
+   * - R25
+     - A chain of SLVT BUFx4 scales by 0.587 from SS to FF and the lane's tree by 0.636, so a chain balanced at SS comes 5 to 7 ps early at FF, and the strips' 80 µm of wire does not scale at all.
+     - low
+     - The chains and the trees below them are LVT like the lane's tree, and each chain's last cell is chosen among fifteen for the smaller of the two corners' errors. With matched flavors every leaf came within 3.9 ps of the lanes at both corners at the tree stage (run 020).
+     - The top's share of the flat window in ``make check-clock-skew``

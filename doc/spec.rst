@@ -423,7 +423,7 @@ Clock distribution
 Block top
 ^^^^^^^^^
 
-``clk`` and ``ring_clk`` enter on the west edge on M4, two tracks either side of the middle of the channel between rows 1 and 2. Each clock has a trunk of its own that runs along that channel to a branch point at the middle of the spine, 317.6 µm from the south edge, with ``clk`` 1.5 µm west of the spine's centre line and ``ring_clk`` 1.5 µm east of it. The trunk is about 120 µm long and has a BUFx24 at each end. Entering at the branch point's height keeps the trunk short. From the north edge it would first run 320 µm down the spine, about 200 ps at SS that every register would carry, and every input port register would need hold delay for its derate.
+``clk`` and ``ring_clk`` enter on the west edge on M4, two tracks either side of the middle of the channel between rows 1 and 2. Each clock has a trunk of its own that runs along that channel to a branch point at the middle of the spine, 317.6 µm from the south edge, with ``clk`` 1.5 µm west of the spine's centre line and ``ring_clk`` 1.5 µm east of it. The trunk is about 120 µm long and has a BUFx24 at each end. The threshold voltages of the clock cells are given under *Clock latency*. Entering at the branch point's height keeps the trunk short. From the north edge it would first run 320 µm down the spine, about 200 ps at SS that every register would carry, and every input port register would need hold delay for its derate.
 
 From the branch point, matched branches run to a leaf at each row and at both strips. The heights below are those of the floorplan of run 004, from the south edge.
 
@@ -447,23 +447,71 @@ From the branch point, matched branches run to a leaf at each row and at both st
      - 8.1
      - The error capture and the first pass-through stage
 
-Every branch has the length of the longest, 314.2 µm to the north strip, in six equal hops. Its first six stages are BUFx12 and its last is a BUFx16f tap. A branch whose leaf is nearer first runs away from its leaf and then returns with sideways steps back to the centre line, so that every hop is as long as its wire. Every branch therefore has the same wire and the same cells, and the arrivals at its leaves scale alike between SS and FF. The lanes' clock pins hang directly on their row's tap.
+The rows' taps stand at their leaves. The strips lie farther from the branch point than any row, so their taps stand on the spine at the distance of the farthest row, 550.2 µm and 84.9 µm from the south edge, and the trees below the strips' delay chains cover the remaining 80 µm to their registers.
 
-Each spine register is assigned to the leaf nearest to it in height and hangs on a chain of delay cells behind that leaf's tap. The chain is lengthened with HB4xp67 cells until the mean arrival of the leaf's registers at SS reaches that of the lanes' registers. That is the mean arrival at the lanes' clock pins, midway between the shortest and longest clock path, plus the lane's insertion delay from its timing views, plus the delay that the pin's slew adds to the lane's first clock cells. The views give the insertion delay for an ideal edge at the pin and its slope against the pin's slew: 0.364 ps per ps at SS and 0.252 at FF for both clocks (lane of runs 014 and 015), so the taps' 16 to 27 ps of slew at SS (top of run 014) add about 6 to 10 ps. Without the slope the top balanced its spine registers about 7 ps early against the lanes at SS (run 014). The chain's last cell is then chosen from HB1xp67 to HB4xp67 and BUFx2 to make the larger of the two corners' errors smallest. The tree builder, with BUFx4, BUFx8 and BUFx12 and sink clustering, builds only the trees below the delay chains.
+Every branch has the length of the branch to the farthest row, 232.7 µm for ``clk`` (row 3) and 230.4 µm for ``ring_clk``, in four equal hops. Its stages and its tap are BUFx16f. A branch whose tap is nearer first runs away from it and then returns in a zigzag about the centre line, at most 11 µm to either side, so that every hop is as long as its wire and every stage stays within the spine. Every branch therefore has the same wire and the same cells, and the arrivals at its tap scale alike between SS and FF. The lanes' clock pins hang directly on their row's tap. Release 1.1's branches ran the 314.2 µm to the north strip in six hops, which cost two stages and 80 µm of wire on the way to every lane.
+
+Each spine register is assigned to the leaf nearest to it in height and hangs on a chain of delay cells behind that leaf's tap. The chain is lengthened with LVT BUFx4 cells, the kind that the lane's tree is built of, until the mean arrival of the leaf's registers at SS reaches that of the lanes' registers. That is the mean arrival at the lanes' clock pins, midway between the shortest and longest clock path, plus the lane's insertion delay from its timing views, plus the delay that the pin's slew adds to the lane's first clock cells. The views give the insertion delay for an ideal edge at the pin and its slope against the pin's slew (Partition abstract), so the taps' 16 to 27 ps of slew at SS (top of run 014) add about 6 to 10 ps. Without the slope the top balanced its spine registers about 7 ps early against the lanes at SS (run 014). The chain's last cell is then chosen from BUFx2, BUFx3, BUFx4, BUFx4f and HB1xp67, each in RVT, LVT and SLVT, to make the larger of the two corners' errors smallest. A chain of buffers scales between SS and FF as the lane's tree does, where release 1.1's HB4xp67 chains scaled by 0.49 to 0.52 against the branches' 0.58 (run 019) and had to be trimmed again on extracted parasitics at both corners. The tree builder, with LVT BUFx4, BUFx8 and BUFx12 and sink clustering, builds only the trees below the delay chains. It can hang a register that it left out of its clusters on a branch buffer, a stage above the rest of the tree, which put one register of the south strip 32 ps early at SS (run 020). Such a register is moved to the nearest leaf buffer of its tree.
 
 The trunks, branches, taps and delay chains are placed by the flow's own script and are not changed by timing repair. The nets of the trunks and branches are routed at twice the width and twice the spacing. The taps' nets keep the default rule, because the lanes' clock pins sit between symbol pins and wide wires there overflowed global routing. Clock nets are routed on M4 and above. ``ring_clk`` has the same structure with its own cells. It has no middle or south leaf, since no ``ring_clk`` register sits there, and its row taps carry mainly the lanes' ``ring_clk`` pins.
 
 Lane partition
 ^^^^^^^^^^^^^^
 
-``clk`` and ``ring_clk`` enter at the middle of the spine edge, where a BUFx12 at each pin drives the roots of that clock's trees. The top's tap then drives one buffer input at the pin and not the wire to the roots, which the tree builder places up to 70 µm inside and which neither level's own timing sees whole (run 009). The lane's trees are built by the tree builder with BUFx4, BUFx8 and BUFx12 and without a wider spacing on their root nets, because the 128 row clocks of the history each have a root net and the doubled spacing overflowed the vertical tracks over the history (run 005). Four steps around the tree builder set the lane's clock structure.
+``clk`` and ``ring_clk`` enter at the middle of the spine edge, where a BUFx12 at each pin drives the roots of that clock's trees. The top's tap then drives one buffer input at the pin and not the wire to the roots, which the tree builder places up to 70 µm inside and which neither level's own timing sees whole (run 009). The lane's trees are built by the tree builder with LVT BUFx4, BUFx8 and BUFx12, without dummy loads and without a wider spacing on their root nets, because the 128 row clocks of the history each have a root net and the doubled spacing overflowed the vertical tracks over the history (run 005). Five steps around the tree builder set the lane's clock structure.
 
+* The tree builder parts the registers from the clock gates and puts a buffer of its own ahead of the register tree's root, which drives only that root. It is taken out, which removes a stage from the 1,256 registers of the register tree (14.6 ps at SS and 8.7 ps at FF on the lane's mean at the tree stage, run 020).
 * The 36 clock pins of the 18 memories (25 fF each) are taken off ``clk`` before the tree, so that the tree builder does not balance them as a tree of their own. Once the tree is built, each gets a BUFx12 hung one level above the nearest leaf buffer of the register tree and placed on the first VDD strap of the channel that its pins face, so that its current does not run along the cell rails of a row end (run 009). The memories are then clocked a little ahead of their registers, which eases their 50 ps input hold and costs their write paths part of their 400 ps of setup slack.
 * The tree builder balances the clock gates' tree against the register tree only roughly, and the 1,920 history registers behind the gates pull the mean arrival away from the port registers. A delay buffer is tried ahead of the root of either tree, in seven sizes from BUFx2 to BUFx12, and the one that brings the port registers nearest the mean arrival of ``clk`` is kept. None is kept if none improves on the tree as built.
 * The placer puts the history in bands of one register bit, so that each bit's 128-input read tree stays short, and each row's clock leaf then crosses the bands. Gathering each row into a slot of its own stretched every read tree over the history and missed setup by 272 ps at placement, and splitting the leaves by height moved the history's clocks ahead of the register tree and broke hold on its scan hops, so both were dropped (run 009). The leaves stay as the tree builder draws them.
-* The tree builder balances its leaves on placement parasitics, which put the port registers within 23.6 ps of the mean, and extraction of the routed lane spreads them from -39.3 to +12.9 ps at SS (run 009). The lane's ECO therefore works on extracted parasitics. Ahead of each leaf buffer whose port registers lie more than 7 ps early at SS or FF it puts one delay cell, chosen among BUFx2 to BUFx8 and HB1xp67 to HB4xp67 in three thresholds for the least distance of that leaf's port registers from the mean at both corners (37 leaves, run 013). The limit is below the share, because the rerouted net that feeds a leaf moves its registers by a few picoseconds. The lane is then extracted again, and hold is mended on the new parasitics.
+* The tree builder balances its leaves on placement parasitics, which put the port registers within 23.6 ps of the mean, and extraction of the routed lane spreads them from -39.3 to +12.9 ps at SS (run 009). The lane's ECO therefore works on extracted parasitics. Ahead of each leaf buffer whose port registers lie more than 7 ps early at SS or FF it puts one delay cell, chosen among BUFx2 to BUFx8 and HB1xp67 to HB4xp67 in three threshold voltages for the least distance of that leaf's port registers from the mean at both corners (37 leaves, run 013). The limit is below the share, because the rerouted net that feeds a leaf moves its registers by a few picoseconds. The lane is then extracted again, and hold is mended on the new parasitics.
 
 The lane's insertion delay, the mean arrival at its registers, was 328.3 ps for ``clk`` and 147.4 ps for ``ring_clk`` at SS, and 173.6 ps and 82.0 ps at FF (run 009, after the ECO). Before its ECO the lane's port registers lay up to 39.3 ps from the mean at SS and 17.8 ps at FF (run 009), because the register tree is not balanced along the 145 µm DAC edge. After the ECO's delay cells they lie within 11.3 ps at SS and 10.4 ps at FF (runs 014 and 015).
+
+Clock latency
+^^^^^^^^^^^^^
+
+The block's clock latency is the mean arrival of ``clk`` at its 28,235 registers on ``clk``, flat across both levels, as ``make check-clock-skew`` prints it with the SDC's driving cell on the clock port. It must stay at or below 560 ps at SS and 315 ps at FF, and the mean arrival of ``ring_clk`` at or below release 1.1's, 520.1 ps at SS and 303.1 ps at FF (run 019). FF binds, because it sets the hold need of every input bit. The table gives the budget of each segment on the way to a lane's registers, which carry 90% of the block's registers on ``clk``. The spine's registers are balanced to the lanes' by their chains and follow the same mean.
+
+.. list-table:: ``clk`` latency to the lanes' registers by segment (ps, SS / FF)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Segment
+     - Release 1.1 (run 019)
+     - Budget
+     - Tree stage (run 020), an estimate
+   * - Port and the SDC's driving cell
+     - 7.2 / 3.9
+     - 7 / 4
+     - 6.7 / 3.8
+   * - Trunk, two BUFx24
+     - 93.1 / 59.1
+     - 80 / 60
+     - 78.3 / 58.5
+   * - Branch and tap
+     - 276.1 / 160.4
+     - 160 / 110
+     - 155.2 / 107.3
+   * - Lane pin buffer
+     - 40.1 / 22.0
+     - 25 / 15
+     - 23.5 / 14.0
+   * - Lane trees, clock gates, leaves and the ECO's leaf cells
+     - 287.2 / 151.2
+     - 190 / 120
+     - 177.7 / 113.1
+   * - Block mean
+     - 703.9 / 396.1
+     - 462 / 309
+     - 441.4 / 296.7
+
+The budget keeps 98 ps at SS and 6 ps at FF against the limits, and about 20 ps at SS and 12 ps at FF over the figures of the tree stage for routing and extraction, which moved release 1.1's lane from 320.8 to 328.3 ps at SS and from 168.9 to 173.6 ps at FF. The top's figures of the tree stage were read on an earlier lane's views with the top's structure as built, and the lane's on the lane alone. Four changes against release 1.1 make up the saving, each measured at the tree stage on placement parasitics (run 020):
+
+* The top's trunks, branches and taps are SLVT BUFx24 and BUFx16f. Every register's arrival passes through them, and they are about 50 cells. An SLVT BUFx8 into 10 fF takes 28.8 ps at SS and 18.6 ps at FF, against 43.5 ps and 25.2 ps in RVT and 34.3 ps and 21.0 ps in LVT (the kit's Liberty).
+* The lane's tree buffers, pin and SRAM clock buffers and clock gates are LVT, and so are the top's delay chains and the trees below them, so that a spine leaf scales between corners as the lanes do. SLVT there would take another 9 ps off the lane at FF, but its internal power drew the lane 0.8 mW over its goal (Design review, R23).
+* The branches end at the farthest row rather than at the strips, 232.7 µm in four hops against 314.2 µm in six.
+* The lane's register tree loses the tree builder's split buffer ahead of its root, and the lane's trees are built without the tree builder's dummy loads, which keeps the lane's clock network power near release 1.1's. Each history row keeps the tree builder's root and two leaf buffers behind its clock gate. A row's 15 registers span up to 100 µm of the history's height, and one buffer for a row, or a clock gate driving two, left up to 189 ps of clock slew at SS once routed (run 021).
 
 Port registers
 ^^^^^^^^^^^^^^
@@ -497,7 +545,9 @@ The taps are balanced on placement parasitics, and extraction of the routed top 
 
 Release 1.1 trims that result on the top's final database itself (``make top-trim``). The last two cells of each branch's chain take whichever of their three threshold-voltage flavors (R, L, SL) brings the branch's port registers nearest the lanes' mean arrival at SS and FF, read on that database's own extraction, with the lanes' pin slew counted as in the ECO. All nine combinations are tried for each branch, and a branch that none improves keeps its cells. A flavor has the footprint, pins and pin shapes of the others, so no wire is routed again and the reading after the swap is the final one. Seven of the 14 cells changed, and row 0's branch went from 12.5 ps late at SS to within 7.5 ps at either corner. Every branch then lies within 8.7 ps, and a new extraction of the trimmed database reads each branch as the trim did (run 017).
 
-Matching every branch to the strips does not shorten the insertion delay, so the input port registers still need hold delay for the 5% derate on their clock path. The tree is kept short and matched rather than fast at one end (Design review, R16). After the stock tree the top's hold repair inserted 2,095 delay cells, 2,090 of them HB4xp67 (run 007). Hold is now repaired with HB1xp67 to HB3xp67 only, because HB4xp67 adds about 40 ps at FF against a typical need of 25 ps and costs about 110 ps of setup at SS.
+The input port registers need hold delay for the derate on their clock path. Input delays count from a reference register's clock, and OpenSTA gives no reconvergence credit between that clock path and the port register's, so the 5% derates take about 10% of the insertion delay, with the 8 ps of hold uncertainty on top. The port path covers about 15 ps of it. The tree is kept short and matched rather than fast at one end (Design review, R16). After the stock tree the top's hold repair inserted 2,095 delay cells (run 007), and in release 1.1 2,007, of which 1,891 on the 906 input bits, two or more a bit, at a need of about 41 ps a bit at FF (run 019). The resizer mends hold in steps of a cell and stacked a second HB3xp67 wherever the first left the bit short of its margin.
+
+Each net from an input to its registers therefore gets one delay cell of its own, ahead of the registers, before the resizer mends hold (``flow/xpc_top/hold_inputs.tcl``). Of fifteen cells in order of their delay at FF, from BUFx2 SLVT (11.8 ps into 1.5 fF) to HB4xp67 RVT (47.6 ps), the first that meets hold with the flow's margin of 10 ps is kept, unless it leaves setup at SS under 10 ps, in which case the one before it stays. The resizer then mends what is left. The need per bit follows the insertion delay, so the shorter clock and the one cell a bit together bring the top's hold delay cells under 1,000 (Design review, R18).
 
 A trunk rooted at one end of the spine cannot meet the window at both corners. The port registers of the north and south strips are about 620 µm apart along the spine. On M5 the RC part of a repeated wire is about 17 ps per 100 µm (0.5 × 19.3 Ω/µm × 0.172 fF/µm × (100 µm)², from the platform's layer RC), which is about 105 ps over that distance and does not change with corner. Buffer delay at FF is about half of its SS value (BUFx4 at 11.5 fF, 25 ps against 50 ps). A trunk balanced at SS by buffers on its short branches is therefore off by about 55 ps at FF, and by more on lower layers (planning estimates).
 

@@ -14,7 +14,7 @@ CHECK_TOP_ODB ?= $(lastword $(sort $(wildcard $(CHECK_TOP_RESULTS)/[1-6]_[a-z]*.
 LANE_CHAIN_FILE ?=
 TOP_CHAIN_FILE ?=
 
-CHECKS := check-fourstate check-slvt check-scan check-flat-timing check-clock-skew
+CHECKS := check-fourstate check-slvt check-scan check-flat-timing check-clock-skew check-hold-cells
 CHECK_CASES := $(addsuffix -case,$(CHECKS))
 
 .PHONY: checks check-cases $(CHECKS) $(CHECK_CASES)
@@ -75,6 +75,7 @@ check-flat-timing-case:
 
 check-clock-skew-case:
 	@$(call expect_failure,CHECK_CASE=tests/cases/flat_late_lane_clock.tcl scripts/check_flat.sh skew,^FAIL clk port registers at SS: .*worst u_lane5/)
+	@$(call expect_failure,CHECK_CASE=tests/cases/flat_slow_clock_port.tcl scripts/check_flat.sh skew,^FAIL clk mean arrival at SS: )
 
 check-hold-cells-case:
 	@$(call expect_failure,CHECK_CASE=tests/cases/hold_cells_added.tcl $(MAKE) --no-print-directory check-hold-cells,^FAIL xpc_top hold delay cells: .*rxd_in)

@@ -23,7 +23,3 @@ signoff-checks: $(TOP_JUDGED_STAGE)
 	$(MAKE) --no-print-directory views || touch $(SIGNOFF_MISSES)/views
 	$(MAKE) --no-print-directory checks || touch $(SIGNOFF_MISSES)/checks
 
-# release 1.0 rebuilt and judged as it was released
-.PHONY: signoff-1.0
-signoff-1.0:
-	$(MAKE) --no-print-directory signoff RELEASE=1.0

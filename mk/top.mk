@@ -27,7 +27,7 @@ TOP_INPUTS_place = $(addprefix flow/xpc_top/, scan_chains.tcl report_place.tcl) 
   $(TOP_LANE_VIEWS)/xpc_lane_slow.lib $(TOP_LANE_VIEWS)/xpc_lane_fast.lib
 TOP_INPUTS_later = $(addprefix $(TOP_LANE_VIEWS)/,xpc_lane_slow_arrival.txt xpc_lane_fast_arrival.txt \
   xpc_lane_slow_arrival_slope.txt xpc_lane_fast_arrival_slope.txt) $(TOP_CONFIG) $(addprefix flow/xpc_top/, cts_prepare.tcl \
-  clock_trunk.tcl cts_repair.tcl lane_clock.tcl clock_arrivals.tcl clock_balance.tcl final_rc.tcl)
+  clock_trunk.tcl cts_repair.tcl hold_inputs.tcl lane_clock.tcl clock_arrivals.tcl clock_balance.tcl final_rc.tcl)
 
 # The lane's views are copied with its GDS once its abstract is current, so that a rerun of the
 # lane cannot change them under a running top.
@@ -84,7 +84,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
 # the routed database stays as the flow built it and the ECO can be run again on it.
 TOP_RESULTS := $(TOP_WORK)/results/asap7/xpc_top/base
 TOP_ECO := $(TOP_WORK)/results/asap7/xpc_top/eco
-TOP_INPUTS_eco = flow/xpc_top/eco.tcl flow/xpc_top/lane_clock.tcl
+TOP_INPUTS_eco = flow/xpc_top/eco.tcl flow/xpc_top/hold_recovery.tcl flow/xpc_top/lane_clock.tcl
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sha256
 	@mkdir -p $(TOP_ECO)

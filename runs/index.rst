@@ -190,6 +190,30 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - not applicable
      - not applicable
      - not applicable
+   * - 020
+     - both
+     - release 1.2's clock structure judged at the tree stage on release 1.1's placements: threshold voltages, branch length and hops, the lane's tree levels, hold repair of the top's inputs
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 021
+     - lane
+     - release 1.2's lane built through four times in working folders; the last keeps the tree builder's row trees and misses the lane's share of the window by 2.8 ps at SS
+     - +19.0 / 0
+     - +4.1
+     - 0
+     - not run
+     - 2,396
+   * - 021
+     - top
+     - release 1.2's top from synthesis on an earlier release 1.2 lane, through routing and its ECO in a working folder
+     - +98.1 / 0 before the ECO
+     - +2.2 before the ECO
+     - 0
+     - not run
+     - not read
    * - flat
      - both
      - ``make views`` on run 017 (``make check-flat-timing``: +34.3 / +4.1)

@@ -67,6 +67,21 @@ dict for {clock pins} $latencies {
     "[llength $ports] registers, $outside beyond [ps $limit] ps of the mean, worst [lindex $worst 1] at [ps [lindex $worst 0]] ps; $figures"
 }
 
+# The block's clock latency, the mean arrival over every register of a clock, stays within
+# 560 ps at SS and 315 ps at FF for clk, and within release 1.1's 520.1 ps and 303.1 ps for ring_clk.
+set latency_limits {clk {SS 560.0 FF 315.0} ring_clk {SS 520.1 FF 303.1}}
+dict for {clock pins} $latencies {
+  set all [lmap {pin corners} $pins {lindex [dict values $corners] 0}]
+  if {![dict exists $latency_limits $clock $corner] || ![llength $all]} {
+    result 0 "$clock mean arrival at $corner" "no limit or no register"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set latency_limit [sta::time_ui_sta [dict get $latency_limits $clock $corner]]
+  result [expr {$mean <= $latency_limit}] "$clock mean arrival at $corner" \
+    "[ps $mean] ps over [llength $all] registers, at most [ps $latency_limit] ps"
+}
+
 # Each level holds its own share of the window: a lane's port registers stay within 18 ps of
 # that lane's mean, and each lane's mean and the spine's registers at the block's ports and
 # at the lanes' pins within 12 ps of the mean of the whole block.

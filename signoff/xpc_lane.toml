@@ -103,3 +103,8 @@ reason = "request payload held while req is high and read data held while ack is
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset ports, each into its own domain's reset synchronizer"
+
+# The lane's power on the workload stays at release 1.1's with the shorter clock.
+[[goal]]
+figure = "power_mw"
+max = 129.8

@@ -54,7 +54,13 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/report_place.tcl
 
 # clock tree, repaired with the port budgets measured on it
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# Its buffers and clock gates are LVT, 21% faster than RVT at SS and 17% at FF. SLVT took another
+# 9 ps off the mean at FF but drew 0.8 mW more in the lane at TT, so the tree builder's dummy loads
+# are left out as well.
+export CLOCK_VT = L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_$(CLOCK_VT) BUFx8_ASAP7_75t_$(CLOCK_VT) BUFx12_ASAP7_75t_$(CLOCK_VT)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list {$(CTS_BUF_LIST)}
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_$(CLOCK_VT)
 export PRE_CTS_TCL = $(LANE_FLOW)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/cts_repair.tcl

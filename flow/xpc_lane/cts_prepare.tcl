@@ -14,3 +14,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     [$inst findITerm $pin] disconnect
   }
 }
+
+
+# clock gates in the tree's threshold voltage
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}

@@ -23,6 +23,22 @@ proc clock_source {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# The tree builder puts a buffer of its own ahead of the register tree's root when it parts the
+# registers from the clock gates. It drives only that root and adds a stage to every register, so
+# it is taken out.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [llength [$out getBTerms]]} continue
+  set root [lindex $loads 0]
+  $root disconnect
+  $root connect [[$inst findITerm A] getNet]
+  utl::report "Removed [$inst getName] ([[$inst getMaster] getName]) ahead of [[$root getInst] getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
 # leaf buffers of clk that drive registers without a clock gate
 set leaves {}
 foreach inst [$block getInsts] {
@@ -38,7 +54,8 @@ set leaves [dict keys $leaves]
 # the nearest leaf buffer. The SRAMs are then clocked a little ahead of their registers, which
 # eases the SRAMs' 50 ps input hold and the accumulator read, and costs only the write paths
 # some of their 400 ps of slack.
-set sram_buffer [$db findMaster BUFx12_ASAP7_75t_R]
+set vt $::env(CLOCK_VT)
+set sram_buffer [$db findMaster BUFx12_ASAP7_75t_$vt]
 set offset [expr {int(1.5 * $dbu)}]
 
 # centres of the M5 straps of VDD
@@ -178,7 +195,7 @@ set best_master ""
 utl::report [format "Port registers up to %.1f ps from the mean arrival of clk" $best_skew]
 foreach root $roots {
   set root_net [[$root findITerm A] getNet]
-  set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] tree_delay]
+  set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] tree_delay]
   set delayed [odb::dbNet_create $block tree_delay_out]
   $delayed setSigType CLOCK
   [$root findITerm A] disconnect
@@ -189,7 +206,7 @@ foreach root $roots {
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
   foreach size {2 3 4 4f 6f 8 12} {
-    $delay swapMaster [$db findMaster BUFx${size}_ASAP7_75t_R]
+    $delay swapMaster [$db findMaster BUFx${size}_ASAP7_75t_$vt]
     estimate_parasitics -placement
     set skew [port_skew $port_registers]
     utl::report [format "Port registers up to %.1f ps from the mean with BUFx%s ahead of %s" $skew $size [$root getName]]
@@ -228,7 +245,7 @@ foreach clock {clk ring_clk} {
   set port_net [$block findNet $clock]
   set pin [lindex [[lindex [$port_net getBTerms] 0] getBPins] 0]
   set box [$pin getBBox]
-  set entry_master [$db findMaster BUFx12_ASAP7_75t_R]
+  set entry_master [$db findMaster BUFx12_ASAP7_75t_$vt]
   set entry [odb::dbInst_create $block $entry_master "${clock}_entry_buffer"]
   set entry_net [odb::dbNet_create $block "${clock}_entry"]
   $entry_net setSigType CLOCK

@@ -74,26 +74,26 @@ proc stage_points {waypoints count} {
 }
 
 # A branch of length L in n equal hops from the branch point to a tap at height D. Hops that
-# turn back do so at a stage, so that every hop is as long as its wire. The length beyond |D|
-# goes into hops away from the tap and into sideways steps that return to the spine centre.
+# turn back do so at a stage, so that every hop is as long as its wire. The hops away from the tap
+# come first, and the length beyond |D| goes into a zigzag about the spine centre over the hops
+# toward it, whose amplitude stays within the spine.
 proc branch_path {x y offset length count} {
   set hop [expr {double($length) / $count}]
   set toward [expr {int(ceil((abs($offset) / $hop + $count) / 2.0 - 1e-9))}]
   set away [expr {$count - $toward}]
   set sign [expr {$offset > 0 ? 1 : -1}]
   set excess [expr {($toward - $away) * $hop - abs($offset)}]
-  set sideways [expr {$toward - $toward % 2}]
-  set step [expr {$sideways > 0 ? $excess / $sideways : 0.0}]
+  set amplitude [expr {$toward > 1 ? $excess / (2.0 * ($toward - 1)) : 0.0}]
   set points [list [list $x $y]]
   for {set k 0} {$k < $away} {incr k} {
     set y [expr {$y - $sign * $hop}]
     lappend points [list $x $y]
   }
-  set pattern {1 -1 -1 1}
-  for {set k 0} {$k < $toward} {incr k} {
-    set dx [expr {$k < $sideways ? [lindex $pattern [expr {$k % 4}]] * $step : 0.0}]
-    set x [expr {$x + $dx}]
-    set y [expr {$y + $sign * ($hop - abs($dx))}]
+  set x0 $x
+  for {set k 1} {$k <= $toward} {incr k} {
+    set next [expr {$k == $toward ? $x0 : $x0 + ($k % 2 ? 1 : -1) * $amplitude}]
+    set y [expr {$y + $sign * ($hop - abs($next - $x))}]
+    set x $next
     lappend points [list $x $y]
   }
   return $points
@@ -146,9 +146,18 @@ proc build_clock {clock x_offset} {
     }
   }
 
+  # Branches are as long as the farthest row's. The strips lie farther, so their taps stand at
+  # that distance along the spine, and the tree below each strip's chain covers the rest.
   set length 0
   dict for {leaf leaf_y} $leaves {
-    set length [expr {max($length, abs($leaf_y - $branch_y))}]
+    if {$leaf ni {north south}} {
+      set length [expr {max($length, abs($leaf_y - $branch_y))}]
+    }
+  }
+  set taps {}
+  dict for {leaf leaf_y} $leaves {
+    set offset [expr {$leaf_y - $branch_y}]
+    dict set taps $leaf [expr {$branch_y + ($offset > 0 ? 1 : -1) * min(abs($offset), $length)}]
   }
 
   foreach iterm [$root getITerms] {
@@ -177,8 +186,8 @@ proc build_clock {clock x_offset} {
   set branch_net $net
 
   # matched branches, taps and delay chains
-  dict for {leaf leaf_y} $leaves {
-    set points [stage_points [branch_path $x $branch_y [expr {$leaf_y - $branch_y}] $length $hops] $hops]
+  dict for {leaf tap_y} $taps {
+    set points [stage_points [branch_path $x $branch_y [expr {$tap_y - $branch_y}] $length $hops] $hops]
     set net $branch_net
     for {set stage 0} {$stage <= $hops} {incr stage} {
       set master [expr {$stage == $hops ? $tap_master : $stage_master}]
@@ -208,7 +217,7 @@ proc build_clock {clock x_offset} {
       lappend ::clock_leaf_nets [$net getName]
     }
     utl::info FLW 711 [format "%s leaf %s: tap at %.1f um, %d hops of %.1f um, %d lane pins, %d registers" $clock $leaf \
-      [ord::dbu_to_microns $leaf_y] $hops [ord::dbu_to_microns [expr {$length / $hops}]] \
+      [ord::dbu_to_microns $tap_y] $hops [ord::dbu_to_microns [expr {$length / $hops}]] \
       [expr {[dict exists $lanes $leaf] ? [llength [dict get $lanes $leaf]] : 0}] \
       [expr {[dict exists $registers $leaf] ? [llength [dict get $registers $leaf]] : 0}]]
   }

@@ -70,8 +70,10 @@ export SCAN_BAND = 5.0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/report_place.tcl
 
 # Every port gets a BUFx6f, which the dac outputs need to stay within the 50 ps that the lane's
-# output budget leaves for the strip.
+# output budget leaves for the strip. An input's buffer that drives one pin becomes a BUFx2 ahead
+# of the clock tree, whose few picoseconds more count toward the input's hold.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_R
+export INPUT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 
 # The platform's layer capacitance leaves out coupling. A 200 um pass-through wire on the busy
 # spine read 286 ps of slew at SS from global routes and 456 ps extracted, so repair aims 40% under
@@ -79,21 +81,28 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_R
 export SLEW_MARGIN = 40
 
 # clock trunks, branches and delay chains, then the tree builder below them
+# The trunks, branches and taps are SLVT, and every register's arrival passes through them. The
+# chains and the trees below them are LVT like the lane's tree, so that a leaf scales between SS
+# and FF as the lane's insertion delay does.
+export CLOCK_VT = SL
+export CLOCK_TREE_VT = L
 export CLOCK_TRUNK_HOP = 130
-export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_R
-export CLOCK_BRANCH_HOPS = 6
-export CLOCK_STAGE_CELL = BUFx12_ASAP7_75t_R
-export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_R
-export CLOCK_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_$(CLOCK_VT)
+export CLOCK_BRANCH_HOPS = 4
+export CLOCK_STAGE_CELL = BUFx16f_ASAP7_75t_$(CLOCK_VT)
+export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_$(CLOCK_VT)
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_$(CLOCK_TREE_VT)
 # LVT and SLVT cells slow down less from FF to SS than RVT ones, so they let a leaf track the
 # lane's insertion delay at both corners.
-export CLOCK_TRIM_CELLS = $(foreach vt,R L SL,$(foreach cell,HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2,$(cell)_ASAP7_75t_$(vt)))
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CLOCK_TRIM_CELLS = $(foreach vt,R L SL,$(foreach cell,BUFx2 BUFx3 BUFx4 BUFx4f HB1xp67,$(cell)_ASAP7_75t_$(vt)))
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_$(CLOCK_TREE_VT) BUFx8_ASAP7_75t_$(CLOCK_TREE_VT) BUFx12_ASAP7_75t_$(CLOCK_TREE_VT)
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# Hold is mended to 4 ps, the margin that the ECO keeps on extracted parasitics. A larger one
+# stacked a second delay cell on most input bits.
+export HOLD_SLACK_MARGIN = 4
 
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

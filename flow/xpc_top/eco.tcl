@@ -228,6 +228,8 @@ dict for {key entries} $chains {
 # hold endpoint is brought to this margin (ps), where setup allows.
 set hold_margin 4.0
 set setup_reserve 60.0
+source [file join [file dirname [info script]] hold_recovery.tcl]
+set recovered_nets [recover_hold_cells $hold_margin]
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set hold_targets {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1] {
@@ -305,7 +307,7 @@ foreach pin [get_pins * -filter "direction == input"] {
 utl::report [format "Nets with a load over %.0f ps at the slow corner: %d" $threshold [dict size $loads]]
 
 set inserted {}
-if {[dict size $loads] > 0 || [llength $hold_targets] > 0 || [llength $changed] > 0} {
+if {[dict size $loads] > 0 || [llength $hold_targets] > 0 || [llength $changed] > 0 || [llength $recovered_nets] > 0} {
   # only new and resized cells may move
   set unchanged {}
   foreach inst [$block getInsts] {
@@ -369,7 +371,16 @@ if {[dict size $loads] > 0 || [llength $hold_targets] > 0 || [llength $changed] 
     $inst setPlacementStatus PLACED
   }
 
-  # wires of every net that a new or resized cell touches are routed again
+  # wires of every net that a new or resized cell touches, or that a removed hold cell joined, are
+  # routed again
+  foreach load $recovered_nets {
+    set inst [$block findInst [lindex $load 0]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm [lindex $load 1]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   foreach inst [concat $changed $inserted] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -4,13 +4,15 @@ Stromboli-XPC is the cross-lane crosstalk precompensator slice of a PAM4 optical
 
 ![Routed top level, run 015 (release 1.0; the trim of release 1.1 changes no shape drawn here)](runs/xpc_top.png)
 
-Release 1.1 is signed off as a whole. In run 017, one `make signoff` from a clean checkout, the lane's sign-off ends `SIGNOFF PASS xpc_lane`, the top's ends `SIGNOFF PASS xpc_top-trim` with its frozen goals met, and every one of the project's own checks passes on the top's final database. Release 1.1 is release 1.0 with one timing ECO on the top: the threshold voltage of seven clock-chain cells, which brings the spine's row-0 registers within the top's share of the clock window. The RTL is frozen; the one change since the first full pass, the history's read select decoded a cycle earlier, came from the lane's sign-off (run 009).
+Release 1.1 is the current release, and it is signed off as a whole. In run 017, one `make signoff` from a clean checkout of its code, the lane's sign-off ends `SIGNOFF PASS xpc_lane`, the top's ends `SIGNOFF PASS xpc_top-trim` with its frozen goals met, and every one of the project's own checks passes on the top's final database. Release 1.1 is the commit `e130b52` (code of `b7ecaab`), and the Targets table below gives its figures.
+
+Release 1.2 is in progress on `main`. It shortens the block's clock at both levels and gives each input bit of the top one hold delay cell sized to its need (Specification, *Clock latency*), and its plan was reviewed before the rebuild (Design review, R18 to R25). `make signoff` on `main` builds and judges release 1.2's flow. No clean run of it has been made yet. The runs so far are recorded in `runs/020-clock-plan.rst` and `runs/021-release-1.2-builds.rst`, and the section *Release 1.2* below gives their state. The RTL is frozen; the one change since the first full pass, the history's read select decoded a cycle earlier, came from the lane's sign-off (run 009).
 
 Figures come from the runs named, whose records are in `runs/`. Figures through an SRAM rest on its typical-only view and are estimates.
 
 ## Targets
 
-Measured on release 1.1 in run 017, the top after its trim (`make top-trim`).
+Measured on release 1.1 in run 017, the top after its trim (`make top-trim` at release 1.1's commit).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,9 +35,9 @@ Measured on release 1.1 in run 017, the top after its trim (`make top-trim`).
 | Testbench | passes, mutants and coverage | 12 runs pass at both levels and on both netlists; mutants lane 29 of 30 and 19 of 20, top 30 of 30 and 19 of 20; coverage 100% of lines and branches | run 017 |
 | ECO frozen goals | no cell added, removed or moved, no net rerouted, at most 14 cells resized | 0, 0, 0, 0 and 7 resized; ports, pins, pin order, outline, placement, logic, the clock tree but the seven cells, and M1 to M9 unchanged | run 017, `signoff/xpc_top_trim.toml` |
 
-## Open items
+## Open items of release 1.1
 
-`signoff/pending` is empty. These weaknesses of the release stand:
+`signoff/pending` of release 1.1 is empty. These weaknesses of the release stand:
 
 - The lane's flow constraints keep the earlier chain hop budgets (400 ps in, 500 ps out), looser inside the lane than its sign-off's 650 ps and 700 ps. The lane's sign-off holds the real ones and passes. They stay until a job rebuilds the lane.
 - DRC ran on the sample of windows that sign-off draws (325 of the top's 1,625), which need not include the seven swapped cells. Each flavor has the footprint of the others, and the release already mixes flavors side by side in every row.
@@ -44,13 +46,13 @@ Measured on release 1.1 in run 017, the top after its trim (`make top-trim`).
 
 ## Release 1.1
 
-Release 1.1 keeps release 1.0's RTL, constraints, flow and ECO scripts as they are and adds one stage on the top's final database, `make top-trim` (`flow/xpc_top/trim.tcl`). It copies release 1.0's final top (`build/xpc_top/results/asap7/xpc_top/eco/6_final.odb`) with its SDC and extraction into a flow variant of its own. There it tries every threshold-voltage flavor of the last two cells of each clock branch's delay chain and keeps, for each branch, the combination whose port registers lie nearest the lanes' mean arrival at SS and FF. A new extraction of the result is then read once more (`flow/xpc_top/trim_check.tcl`). Seven of the 14 cells changed. Row 0's branch went from 12.5 ps at SS to 7.5 ps, and the flat window's top share from 12.5 ps to 9.0 ps (Specification, *Port registers*). The trim has its own sign-off configuration, `signoff/xpc_top_trim.toml` (name `xpc_top-trim`), with the top's locked limits, its modes and lane views, a `[frozen]` table on release 1.0's final top and goals on the frozen figures. `make signoff`, `make views` and `make checks` judge the trimmed top.
+Release 1.1 keeps release 1.0's RTL, constraints, flow and ECO scripts as they are and adds one stage on the top's final database, `make top-trim` (`flow/xpc_top/trim.tcl`). It copies release 1.0's final top (`build/xpc_top/results/asap7/xpc_top/eco/6_final.odb`) with its SDC and extraction into a flow variant of its own. There it tries every threshold-voltage flavor of the last two cells of each clock branch's delay chain and keeps, for each branch, the combination whose port registers lie nearest the lanes' mean arrival at SS and FF. A new extraction of the result is then read once more (`flow/xpc_top/trim_check.tcl`). Seven of the 14 cells changed. Row 0's branch went from 12.5 ps at SS to 7.5 ps, and the flat window's top share from 12.5 ps to 9.0 ps (Specification, *Port registers*). The trim has its own sign-off configuration, `signoff/xpc_top_trim.toml` (name `xpc_top-trim`), with the top's locked limits, its modes and lane views, a `[frozen]` table on release 1.0's final top and goals on the frozen figures. At that commit `make signoff`, `make views` and `make checks` judge the trimmed top.
 
-The figures above come from run 017, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` on commit `b7ecaab`, whose code release 1.1 keeps; later commits change documents, records and the pending list only. Beside the specification's lock, `signoff run --release` on run 017's databases ended `SIGNOFF PASS xpc_lane: 29 passed` and `SIGNOFF PASS xpc_top-trim: 31 passed` (`runs/017-trim.rst`). Run 018 repeated `make signoff` from a second fresh clone beside the lock. The OOM killer stopped it once at the top's ECO, with two other runs beside it, and the same command, run again, finished it; its databases, verdicts and figures equal run 017's and this README's. A clean `make signoff` took 2 hours 48 minutes alone (run 015), 2 hours 51 minutes (run 016), 3 hours 58 minutes in the release review's rebuild of release 1.0, and 3 hours 20 minutes with another run beside it (run 017). Release 1.1 is the commit that brings this section to its final form, with the code of `b7ecaab`. To rebuild it: `make signoff` in a fresh clone with an empty `build/`.
+The figures above come from run 017, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` on commit `b7ecaab`, whose code release 1.1 keeps; later commits change documents, records and the pending list only. Beside the specification's lock, `signoff run --release` on run 017's databases ended `SIGNOFF PASS xpc_lane: 29 passed` and `SIGNOFF PASS xpc_top-trim: 31 passed` (`runs/017-trim.rst`). Run 018 repeated `make signoff` from a second fresh clone beside the lock. The OOM killer stopped it once at the top's ECO, with two other runs beside it, and the same command, run again, finished it; its databases, verdicts and figures equal run 017's and this README's. A clean `make signoff` took 2 hours 48 minutes alone (run 015), 2 hours 51 minutes (run 016), 3 hours 58 minutes in the release review's rebuild of release 1.0, and 3 hours 20 minutes with another run beside it (run 017). Release 1.1 is the commit `e130b52`, with the code of `b7ecaab`. To rebuild and judge it: in a fresh clone, `git checkout e130b52` and `make signoff` with an empty `build/`. Later commits build release 1.2's flow instead.
 
 ## Release 1.0
 
-Release 1.0 contains the RTL and testbench, the constraints by mode, the flow and ECO scripts of both levels, the sign-off configurations and the documents and run records of that time. Its figures come from run 015, on commit `e415ae1`. Both levels passed their sign-off (`SIGNOFF PASS xpc_lane: 29 passed`, `SIGNOFF PASS xpc_top: 30 passed` in `signoff run --release`), but the block was not signed off as a whole, because `clk`'s registers of the spine's row-0 branch sat 12.5 ps from the block's mean at SS, over the top's share of 12 ps. Release 1.0 is still built by the same stages, since release 1.1 only adds one after them. `make signoff-1.0` (or `make signoff RELEASE=1.0`) rebuilds it and judges it with `signoff/xpc_top.toml`, and takes the views and checks on its top.
+Release 1.0 contains the RTL and testbench, the constraints by mode, the flow and ECO scripts of both levels, the sign-off configurations and the documents and run records of that time. Its figures come from run 015, on commit `e415ae1`. Both levels passed their sign-off (`SIGNOFF PASS xpc_lane: 29 passed`, `SIGNOFF PASS xpc_top: 30 passed` in `signoff run --release`), but the block was not signed off as a whole, because `clk`'s registers of the spine's row-0 branch sat 12.5 ps from the block's mean at SS, over the top's share of 12 ps. To rebuild and judge it: in a fresh clone, `git checkout e130b52` and `make signoff-1.0` (release 1.1's commit still builds release 1.0's stages and judges its top with `signoff/xpc_top.toml`), or `git checkout e415ae1` and `make signoff`.
 
 ## Layout of the repository
 
@@ -79,10 +81,9 @@ The project's own checks cover what `signoff` does not measure: a four-state Ica
 |---|---|
 | `bash .ci/run` | The test command of CI. It runs `make ci`. |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through placement with its constraint gate and its floorplan and scan check, and `signoff run --early` at both levels. Ends with a line of passed and failed steps. |
-| `make signoff` | Both levels to GDS with their ECO stages and the top's trim, `signoff run` on the lane and on the trimmed top, `make views` and `make checks`, in two phases of two jobs each (the lane's sign-off beside the top's flow, the top's sign-off beside the views and checks). It ends with a line that names every step missed. `SIGNOFF_ARGS=--record` writes the figures of a closing run, and `RELEASE=1.0` builds and judges release 1.0 instead. |
-| `make signoff-1.0` | `make signoff RELEASE=1.0`: release 1.0's top judged by `signoff/xpc_top.toml`, with the views and checks taken on it. |
+| `make signoff` | Both levels to GDS with their ECO stages, `signoff run` on the lane and on the top, `make views` and `make checks`, in two phases of two jobs each (the lane's sign-off beside the top's flow, the top's sign-off beside the views and checks). It ends with a line that names every step missed. `SIGNOFF_ARGS=--record` writes the figures of a closing run. |
 | `make views`, `make views-case` | The hand-off views of both levels and the flat timing reports in `build/views`, each read back once, and the read-back on its bad inputs, which must fail. |
 | `make checks`, `make check-cases` | The project's own checks, and each check on its bad input, which must fail. |
 | `make lane-place`, `make lane-final`, `make lane-abstract` | The lane through placement, to GDS with its ECO on the routed database (port-register clock delay cells, then hold), and its LEF, Liberty with pin slew limits and mean clock arrival for the top. |
-| `make top-place`, `make top-routed`, `make top-final` | The top through placement, through routing, and to GDS with its ECO on the routed database (branch delay cells, hold, repeaters on long wires). |
-| `make top-trim` | Release 1.1's trim of the top's clock branches on release 1.0's final top, its GDS, and the branches read again on a new extraction. |
+| `make top-place`, `make top-routed`, `make top-final` | The top through placement, through routing, and to GDS with its ECO on the routed database (branch delay cells, hold cells that the extraction no longer needs taken out, hold, repeaters on long wires). |
+| `make clock-breakdown`, `make check-hold-cells` | The clock insertion delay by segment at SS and FF on the flat views, and the top's hold delay cells by port group. |
