@@ -21,6 +21,11 @@ set changed {}
 utl::report [format "Before the ECO: setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast" \
   [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 
+# Hold cells that the extraction no longer needs go before incremental global routing starts,
+# since the router can lose a joined net's segments when a buffer is removed under it (GRT-0703).
+source [file join [file dirname [info script]] hold_recovery.tcl]
+set recovered_nets [recover_hold_cells 4.0]
+
 # global routing follows every change from here
 remove_fillers
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -30,6 +35,20 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 global_route -start_incremental
+
+# A joined net is connected again, one load at a time, so that the router sees it change.
+foreach load $recovered_nets {
+  set inst [$block findInst [lindex $load 0]]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm [lindex $load 1]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::warn FLW 963 "No net at [lindex $load 0]/[lindex $load 1] to route again"
+    continue
+  }
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+}
 
 # The taps were balanced on placement parasitics, and extraction moves each branch's registers
 # by up to 15 ps against the lanes' registers. The last delay cell of each branch's chain is
@@ -228,8 +247,6 @@ dict for {key entries} $chains {
 # hold endpoint is brought to this margin (ps), where setup allows.
 set hold_margin 4.0
 set setup_reserve 60.0
-source [file join [file dirname [info script]] hold_recovery.tcl]
-set recovered_nets [recover_hold_cells $hold_margin]
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set hold_targets {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1] {
@@ -282,15 +299,12 @@ proc repeater_site {x y} {
 
 proc pin_location {pin} {
   global block
-  set name [get_full_name $pin]
-  set separator [string last / $name]
-  if {$separator < 0} {
-    set bterm [$block findBTerm $name]
+  if {[get_property $pin is_port]} {
+    set bterm [$block findBTerm [string map {\\ {}} [get_full_name $pin]]]
     lassign [$bterm getFirstPinLocation] ok x y
     return [list $x $y]
   }
-  set inst [$block findInst [string range $name 0 [expr {$separator - 1}]]]
-  lassign [[$inst findITerm [string range $name [expr {$separator + 1}] end]] getAvgXY] ok x y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
   return [list $x $y]
 }
 
@@ -324,7 +338,7 @@ if {[dict size $loads] > 0 || [llength $hold_targets] > 0 || [llength $changed] 
     insert_buffer -buffer_cell $delay_cell -load_pins $pin \
       -buffer_name eco_hold_[llength $inserted] -net_name eco_hold_net_[llength $inserted]
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    lappend inserted [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    lappend inserted [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   }
   utl::report "Delay cells inserted: [llength $inserted]"
 
@@ -355,7 +369,7 @@ if {[dict size $loads] > 0 || [llength $hold_targets] > 0 || [llength $changed] 
         -buffer_name $name -net_name ${name}_net
       set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] \
         -filter "direction == output"]]
-      lappend inserted [$block findInst [get_full_name $repeater]]
+      lappend inserted [sta::sta_to_db_inst $repeater]
       set targets [get_pins -of_objects $repeater -filter "direction == input"]
     }
     set sites [lmap inst [lrange $inserted end-[expr {$count - 1}] end] {
@@ -376,7 +390,9 @@ if {[dict size $loads] > 0 || [llength $hold_targets] > 0 || [llength $changed] 
   foreach load $recovered_nets {
     set inst [$block findInst [lindex $load 0]]
     if {$inst eq "NULL"} continue
-    set net [[$inst findITerm [lindex $load 1]] getNet]
+    set iterm [$inst findITerm [lindex $load 1]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

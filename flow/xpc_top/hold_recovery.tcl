@@ -25,9 +25,9 @@ proc recover_hold_cells {margin} {
     set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
       [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
     if {$slack - $delay < $margin + 1.0} continue
-    set load [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getName]
-    set load_name [get_full_name [lindex $loads 0]]
-    set load_pin [string range $load_name [expr {[string last / $load_name] + 1}] end]
+    set load_iterm [sta::sta_to_db_pin [lindex $loads 0]]
+    set load [[$load_iterm getInst] getName]
+    set load_pin [[$load_iterm getMTerm] getName]
     set name [get_full_name $cell]
     remove_buffers $cell
     if {[$block findInst $name] ne "NULL"} {
