@@ -480,33 +480,33 @@ The block's clock latency is the mean arrival of ``clk`` at its 28,235 registers
    * - Segment
      - Release 1.1 (run 019)
      - Budget
-     - Tree stage (run 020), an estimate
+     - Working build (run 021)
    * - Port and the SDC's driving cell
      - 7.2 / 3.9
      - 7 / 4
-     - 6.7 / 3.8
+     - 7.9 / 4.3
    * - Trunk, two BUFx24
      - 93.1 / 59.1
      - 80 / 60
-     - 78.3 / 58.5
+     - 68.4 / 50.3
    * - Branch and tap
      - 276.1 / 160.4
      - 160 / 110
-     - 155.2 / 107.3
+     - 124.9 / 91.4
    * - Lane pin buffer
      - 40.1 / 22.0
      - 25 / 15
-     - 23.5 / 14.0
+     - 30.2 / 18.5
    * - Lane trees, clock gates, leaves and the ECO's leaf cells
      - 287.2 / 151.2
      - 190 / 120
-     - 177.7 / 113.1
+     - 200.1 / 117.4
    * - Block mean
      - 703.9 / 396.1
      - 462 / 309
-     - 441.4 / 296.7
+     - 431.7 / 281.8
 
-The budget keeps 98 ps at SS and 6 ps at FF against the limits, and about 20 ps at SS and 12 ps at FF over the figures of the tree stage for routing and extraction, which moved release 1.1's lane from 320.8 to 328.3 ps at SS and from 168.9 to 173.6 ps at FF. The top's figures of the tree stage were read on an earlier lane's views with the top's structure as built, and the lane's on the lane alone. Four changes against release 1.1 make up the saving, each measured at the tree stage on placement parasitics (run 020):
+The budget keeps 98 ps at SS and 6 ps at FF against the limits, with room for routing and extraction, which moved release 1.1's lane from 320.8 to 328.3 ps at SS and from 168.9 to 173.6 ps at FF. The last column is ``make clock-breakdown`` on a working build of both levels, flat, routed and extracted, with an earlier lane whose history rows had one buffer each (run 021). The lane as it now stands reads 2.5 ps later at FF on its own report. Four changes against release 1.1 make up the saving, each measured first at the tree stage on placement parasitics (run 020):
 
 * The top's trunks, branches and taps are SLVT BUFx24 and BUFx16f. Every register's arrival passes through them, and they are about 50 cells. An SLVT BUFx8 into 10 fF takes 28.8 ps at SS and 18.6 ps at FF, against 43.5 ps and 25.2 ps in RVT and 34.3 ps and 21.0 ps in LVT (the kit's Liberty).
 * The lane's tree buffers, pin and SRAM clock buffers and clock gates are LVT, and so are the top's delay chains and the trees below them, so that a spine leaf scales between corners as the lanes do. SLVT there would take another 9 ps off the lane at FF, but its internal power drew the lane 0.8 mW over its goal (Design review, R23).

@@ -1,5 +1,4 @@
 # 300 ps on the wire from the clk port to the trunk, as a chip clock balanced too late would add
-set port [get_ports clk]
-foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-  set_assigned_delay -net -from $port -to $load 300
+foreach load [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+  set_assigned_delay -net -from [get_ports clk] -to $load 300
 }

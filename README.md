@@ -44,6 +44,22 @@ Measured on release 1.1 in run 017, the top after its trim (`make top-trim` at r
 - The trim can move a branch only as far as its last two cells' flavors reach. Row 1's branch keeps 7.4 ps at FF, which no combination improves.
 - Release 1.0's top ECO prints 202 `STA-0101 object 'NULL' not found` warnings during its branch trims. Each is one of the tree builder's dummy loads (`clkload*`, an inverter or buffer whose output is open) met while the ECO walks a branch down to its registers. The walk takes the open output as a net named NULL, warns, and finds no register below it, which is the right answer, so no result of release 1.0 depends on them. The trim's own walk passes over open outputs and prints none.
 
+## Release 1.2 (in progress)
+
+Release 1.2 keeps the RTL, the testbench, the reference model, the modes, the floorplan, the pin and scan orders and the outlines, and rebuilds both levels with a shorter clock and a smaller hold repair at the top (Specification, *Clock distribution* and *Clock latency*):
+
+- The top's trunks, branches and taps are SLVT, and every branch ends at the distance of the farthest row, 232.7 µm in four hops of BUFx16f, where release 1.1 ran 314.2 µm in six. The strips' taps stand at that distance, and their chains and trees cover the rest.
+- The lane's tree, clock gates and pin and SRAM clock buffers, and the top's chains and the trees below them, are LVT, and the chains are buffers like the lane's tree, so that the spine's leaves scale between SS and FF as the lanes do. The lane's tree loses the tree builder's split buffer and its dummy loads.
+- Each net from an input of the top gets one delay cell sized to its hold need, hold is repaired to 4 ps, input buffers that drive one pin are BUFx2, and the ECO takes out the hold cells that the extracted timing no longer needs.
+- The lane's flow constraints take the sign-off's chain hop budgets (650 ps in, 700 ps out). `make check-clock-skew` also fails above 560 ps at SS or 315 ps at FF of `clk`'s flat mean, or above release 1.1's `ring_clk`, and `make check-hold-cells` fails above 1,000 hold delay cells at the top. Both sign-off configurations hold their level's power to release 1.1's with a `[[goal]]`.
+- Release 1.1's trim stage is not part of release 1.2's flow; it is rebuilt from release 1.1's commit.
+
+No clean run of release 1.2 exists yet. A working build of both levels (run 021, a top on an earlier lane of the same flow) measured `clk`'s flat mean at 431.7 ps at SS and 281.8 ps at FF (release 1.1: 703.9 and 396.1), `ring_clk`'s at 312.9 and 215.3 ps, the window at 7.0 and 4.9 ps, 924 hold delay cells at the top (2,007), top setup +180.5 ps and hold +6.5 ps in sign-off, flat setup +16.9 ps and hold +4.0 ps, and 271.09 mW for the block with the lanes still loaded at 30.4 mW. The lane of the flow as committed passed its whole sign-off but `record` (the recorded cell area is release 1.1's) at 129.6 mW, setup +19.0 ps and hold +4.1 ps. These are the items still open before release 1.2:
+
+- That lane's own report puts port registers up to 20.8 ps early of its mean at SS, over the lane's share of 18 ps. The lane's ECO delayed 57 leaves, which unloaded their parent nets and brought the sibling leaves that it left alone up to 14 ps earlier, and it reads only the leaves that it delays (run 021). The ECO is to read every port register again after its cells are in.
+- The top has not been built on that lane, and the top's lane load in sign-off (`macro_mw.xpc_lane`, 30.4 mW) is to be set from its power, 129.6 mW less the 99.3 mW of the SRAM view.
+- The clean `make signoff SIGNOFF_ARGS=--record` from an empty `build/` beside the lock, `signoff run --release` at both levels, the second clean run from a fresh clone, the layout pictures, and the figures of the partition abstract, the integration notes and the targets table from that run.
+
 ## Release 1.1
 
 Release 1.1 keeps release 1.0's RTL, constraints, flow and ECO scripts as they are and adds one stage on the top's final database, `make top-trim` (`flow/xpc_top/trim.tcl`). It copies release 1.0's final top (`build/xpc_top/results/asap7/xpc_top/eco/6_final.odb`) with its SDC and extraction into a flow variant of its own. There it tries every threshold-voltage flavor of the last two cells of each clock branch's delay chain and keeps, for each branch, the combination whose port registers lie nearest the lanes' mean arrival at SS and FF. A new extraction of the result is then read once more (`flow/xpc_top/trim_check.tcl`). Seven of the 14 cells changed. Row 0's branch went from 12.5 ps at SS to 7.5 ps, and the flat window's top share from 12.5 ps to 9.0 ps (Specification, *Port registers*). The trim has its own sign-off configuration, `signoff/xpc_top_trim.toml` (name `xpc_top-trim`), with the top's locked limits, its modes and lane views, a `[frozen]` table on release 1.0's final top and goals on the frozen figures. At that commit `make signoff`, `make views` and `make checks` judge the trimmed top.
