@@ -464,7 +464,7 @@ Lane partition
 * The 36 clock pins of the 18 memories (25 fF each) are taken off ``clk`` before the tree, so that the tree builder does not balance them as a tree of their own. Once the tree is built, each gets a BUFx12 hung one level above the nearest leaf buffer of the register tree and placed on the first VDD strap of the channel that its pins face, so that its current does not run along the cell rails of a row end (run 009). The memories are then clocked a little ahead of their registers, which eases their 50 ps input hold and costs their write paths part of their 400 ps of setup slack.
 * The tree builder balances the clock gates' tree against the register tree only roughly, and the 1,920 history registers behind the gates pull the mean arrival away from the port registers. A delay buffer is tried ahead of the root of either tree, in seven sizes from BUFx2 to BUFx12, and the one that brings the port registers nearest the mean arrival of ``clk`` is kept. None is kept if none improves on the tree as built.
 * The placer puts the history in bands of one register bit, so that each bit's 128-input read tree stays short, and each row's clock leaf then crosses the bands. Gathering each row into a slot of its own stretched every read tree over the history and missed setup by 272 ps at placement, and splitting the leaves by height moved the history's clocks ahead of the register tree and broke hold on its scan hops, so both were dropped (run 009). The leaves stay as the tree builder draws them.
-* The tree builder balances its leaves on placement parasitics, which put the port registers within 23.6 ps of the mean, and extraction of the routed lane spreads them from -39.3 to +12.9 ps at SS (run 009). The lane's ECO therefore works on extracted parasitics. Ahead of each leaf buffer whose port registers lie more than 7 ps early at SS or FF it puts one delay cell, chosen among BUFx2 to BUFx8 and HB1xp67 to HB4xp67 in three threshold voltages for the least distance of that leaf's port registers from the mean at both corners (37 leaves, run 013). The limit is below the share, because the rerouted net that feeds a leaf moves its registers by a few picoseconds. The lane is then extracted again, and hold is mended on the new parasitics.
+* The tree builder balances its leaves on placement parasitics, which put the port registers within 23.6 ps of the mean, and extraction of the routed lane spreads them from -39.3 to +12.9 ps at SS (run 009). The lane's ECO therefore works on extracted parasitics. Ahead of each leaf buffer whose port registers lie more than 7 ps early at SS or FF it puts one delay cell, chosen among BUFx2 to BUFx8 and HB1xp67 to HB4xp67 in three threshold voltages for the least distance of that leaf's port registers from the mean at both corners (37 leaves, run 013). The limit is below the share, because the rerouted net that feeds a leaf moves its registers by a few picoseconds. The lane is then routed and extracted again, and the same step runs a second time on the new parasitics, because each delay cell takes its leaf's input off the parent net and brings the leaves beside it earlier (up to 14 ps at SS, run 021). Hold is then mended on the parasitics of the second round.
 
 The lane's insertion delay, the mean arrival at its registers, was 328.3 ps for ``clk`` and 147.4 ps for ``ring_clk`` at SS, and 173.6 ps and 82.0 ps at FF (run 009, after the ECO). Before its ECO the lane's port registers lay up to 39.3 ps from the mean at SS and 17.8 ps at FF (run 009), because the register tree is not balanced along the 145 µm DAC edge. After the ECO's delay cells they lie within 11.3 ps at SS and 10.4 ps at FF (runs 014 and 015).
 

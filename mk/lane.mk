@@ -72,7 +72,8 @@ $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/final.done $(LANE_STAMPS)/eco.sha256
 	@mkdir -p $(LANE_ECO)
 	for kind in odb sdc spef; do cp $(LANE_RESULTS)/6_final.$$kind $(LANE_ECO)/6_0_eco_source.$$kind || exit 1; done
 	cp $(LANE_RESULTS)/1_synth.sdc $(LANE_ECO)/
-	$(LANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xpc_lane/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock
+	ECO_CLOCK_ROUND=1 $(LANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xpc_lane/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock
+	ECO_CLOCK_ROUND=2 $(LANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xpc_lane/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_2
 	$(LANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xpc_lane/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	cp $(LANE_ECO)/6_0_eco_source.sdc $(LANE_ECO)/5_route.sdc
 	$(LANE_ORFS) FLOW_VARIANT=eco do-finish do-gds

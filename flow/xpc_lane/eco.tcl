@@ -1,15 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_clock.odb 6_0_eco_source.sdc
+load_design 5_4_eco_clock_2.odb 6_0_eco_source.sdc
 
 # The SDC's reference register for the mean clock arrival is chosen on the timing at hand, so
 # the parasitics are read before it, and again after its loads.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_clock.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_clock_2.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(LANE_FLOW_SDC)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_clock.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_clock_2.spef
 }
 set_propagated_clock [all_clocks]
 

@@ -85,6 +85,9 @@ dict for {leaf corners} $offsets {
 }
 set leaves [lsearch -all -inline -glob [lsort -dictionary [dict keys $leaves]] clkbuf_leaf_*]
 utl::report "Leaf buffers with early port registers: [llength $leaves]"
+if {![llength $leaves]} {
+  return
+}
 
 set candidates {}
 foreach threshold {R L SL} {
