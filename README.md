@@ -54,9 +54,9 @@ Release 1.2 keeps the RTL, the testbench, the reference model, the modes, the fl
 - The lane's flow constraints take the sign-off's chain hop budgets (650 ps in, 700 ps out). `make check-clock-skew` also fails above 560 ps at SS or 315 ps at FF of `clk`'s flat mean, or above release 1.1's `ring_clk`, and `make check-hold-cells` fails above 1,000 hold delay cells at the top. Both sign-off configurations hold their level's power to release 1.1's with a `[[goal]]`.
 - Release 1.1's trim stage is not part of release 1.2's flow; it is rebuilt from release 1.1's commit.
 
-No clean run of release 1.2 exists yet. A working build of both levels (run 021, a top on an earlier lane of the same flow) measured `clk`'s flat mean at 431.7 ps at SS and 281.8 ps at FF (release 1.1: 703.9 and 396.1), `ring_clk`'s at 312.9 and 215.3 ps, the window at 7.0 and 4.9 ps, 924 hold delay cells at the top (2,007), top setup +180.5 ps and hold +6.5 ps in sign-off, flat setup +16.9 ps and hold +4.0 ps, and 271.09 mW for the block with the lanes still loaded at 30.4 mW. The lane of the flow as committed passed its whole sign-off but `record` (the recorded cell area is release 1.1's) at 129.6 mW, setup +19.0 ps and hold +4.1 ps. These are the items still open before release 1.2:
+No clean run of release 1.2 exists yet. A working build of both levels (run 021, a top on an earlier lane of the same flow) measured `clk`'s flat mean at 431.7 ps at SS and 281.8 ps at FF (release 1.1: 703.9 and 396.1), `ring_clk`'s at 312.9 and 215.3 ps, the window at 7.0 and 4.9 ps, 924 hold delay cells at the top (2,007), top setup +180.5 ps and hold +6.5 ps in sign-off, flat setup +16.9 ps and hold +4.0 ps, and 271.09 mW for the block with the lanes still loaded at 30.4 mW. The lane's flow before its second ECO round passed its whole sign-off but `record` (the recorded cell area is release 1.1's) at 129.6 mW, setup +19.0 ps and hold +4.1 ps. These are the items still open before release 1.2:
 
-- That lane's own report puts port registers up to 20.8 ps early of its mean at SS, over the lane's share of 18 ps. The lane's ECO delayed 57 leaves, which unloaded their parent nets and brought the sibling leaves that it left alone up to 14 ps earlier, and it reads only the leaves that it delays (run 021). The ECO is to read every port register again after its cells are in.
+- That lane's own report put port registers up to 20.8 ps early of its mean at SS, over the lane's share of 18 ps: its ECO delayed 57 leaves, which unloaded their parent nets and brought the sibling leaves up to 14 ps earlier. The lane's clock ECO now runs a second round on the first round's extraction, which brought them within 9.5 ps at SS and 7.1 ps at FF on the lane's own report (run 021). The flat window has not been checked on it.
 - The top has not been built on that lane, and the top's lane load in sign-off (`macro_mw.xpc_lane`, 30.4 mW) is to be set from its power, 129.6 mW less the 99.3 mW of the SRAM view.
 - The clean `make signoff SIGNOFF_ARGS=--record` from an empty `build/` beside the lock, `signoff run --release` at both levels, the second clean run from a fresh clone, the layout pictures, and the figures of the partition abstract, the integration notes and the targets table from that run.
 
