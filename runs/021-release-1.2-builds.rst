@@ -70,9 +70,21 @@ its registers were within 3.4 ps of the mean before the ECO (233.8 ps against 23
 20.8 ps early after it (219.7 ps against 240.5 ps). The ECO put delay cells ahead of 57 leaves, and
 each took its leaf's input off the parent net, whose load then fell, so the leaves that kept their
 place on those parents came earlier by up to 14 ps while the mean moved later by 3.3 ps. The ECO
-reads only the leaves that it delays. It is to read every port register again once the cells are in
-and treat the leaves that have become early, which needs a lane and a top built anew. The flat
-check of the window was not run on this lane.
+read only the leaves that it delays.
+
+The lane's clock ECO now runs twice, the second time on the first round's routed and extracted
+lane (build 5, build 4's routed database with the new ECO)::
+
+    Port registers before at slow: -20.8 to 9.7 ps about the mean arrival of clk
+    Port registers before at fast: -8.3 to 6.3 ps about the mean arrival of clk
+    Leaf buffers with early port registers: 4
+    Ahead of clkbuf_leaf_90_clk_regs: BUFx6f_ASAP7_75t_R, slow -1.7 to -1.5 ps, fast 0.8 to 1.0 ps
+
+The lane's report then reads its port registers within 9.5 ps of the mean at SS and 7.1 ps at FF,
+with the mean at 240.7 ps and 140.1 ps, setup +15.6 ps and hold +3.5 ps, and clock slew up to
+53.8 ps at SS. ``signoff run`` with ``--only slack,clocks,electrical,power,ir,parasitics,corners``
+passed all seven on it (``power_mw=129.61``, setup +15.6 ps, hold +4.2 ps). The flat window was
+not checked on this lane, and the top was not built on it.
 
 Top
 ---
@@ -142,7 +154,7 @@ more delay cells behind every ``rxd_in`` bit (``make check-hold-cells-case``). T
 the clock case named the port's net through the port, which the timer refuses, and the check then
 failed on its run stopping rather than on the line expected, as ``expect_failure`` reported.
 
-Not done in this run: the top on lane build 4, DRC and LVS of the top, the bench on its netlists,
+Not done in this run: the top on lane build 4 or 5, DRC and LVS of the top, the bench on its netlists,
 and any clean run. The lane's load in the top's power (``macro_mw.xpc_lane``) is still
 release 1.1's 30.4 mW. Lane build 2 fails the clock slew limit, so this top is a measurement of
 the top's structure and hold repair, not a candidate for release.
