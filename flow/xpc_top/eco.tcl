@@ -21,35 +21,6 @@ set changed {}
 utl::report [format "Before the ECO: setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast" \
   [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 
-# Hold cells that the extraction no longer needs go before incremental global routing starts,
-# since the router can lose a joined net's segments when a buffer is removed under it (GRT-0703).
-source [file join [file dirname [info script]] hold_recovery.tcl]
-set recovered_nets [recover_hold_cells 4.0]
-
-# global routing follows every change from here
-remove_fillers
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-global_route -start_incremental
-
-# A joined net is connected again, one load at a time, so that the router sees it change.
-foreach load $recovered_nets {
-  set inst [$block findInst [lindex $load 0]]
-  if {$inst eq "NULL"} continue
-  set iterm [$inst findITerm [lindex $load 1]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::warn FLW 963 "No net at [lindex $load 0]/[lindex $load 1] to route again"
-    continue
-  }
-  set net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-}
-
 # The taps were balanced on placement parasitics, and extraction moves each branch's registers
 # by up to 15 ps against the lanes' registers. The last delay cell of each branch's chain is
 # sized again on the extracted parasitics, for the least distance of the branch's port registers
@@ -241,6 +212,57 @@ dict for {key entries} $chains {
   utl::report [format "%s branch %s: %d port registers within %.1f ps of the lanes' registers with %s, %.1f ps before" \
     $clock $branch [llength $pins] [expr {$best * 1e12}] [join [lmap cell $cells {[$cell getMaster] getName}]] \
     [expr {$before * 1e12}]]
+}
+
+# Hold cells that the extracted timing no longer needs, read once the branches are trimmed: before
+# the trims a strip's registers can sit 20 to 30 ps off the lanes' registers (run 022), and the
+# routed stage's hold repair stacks cells on its input bits that the trimmed clock does not need.
+# They go before incremental global routing starts, since the router can lose a joined net's
+# segments when a buffer is removed under it (GRT-0703).
+source [file join [file dirname [info script]] hold_recovery.tcl]
+set recovered_nets [recover_hold_cells 4.0]
+
+# global routing follows every change from here
+remove_fillers
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+
+# A net changed before the router started is connected again, one pin at a time, so that the
+# router sees it change: each net that a removed hold cell joined, and each net of a chain cell
+# that the trims resized or added.
+proc connect_again {iterm} {
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  set held_net [$net isDoNotTouch]
+  set held_inst [$inst isDoNotTouch]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $net setDoNotTouch $held_net
+  $inst setDoNotTouch $held_inst
+}
+foreach load $recovered_nets {
+  set inst [$block findInst [lindex $load 0]]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm [lindex $load 1]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::warn FLW 963 "No net at [lindex $load 0]/[lindex $load 1] to route again"
+    continue
+  }
+  connect_again $iterm
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    connect_again $iterm
+  }
 }
 
 # Flat timing across both levels reads hold a few picoseconds worse than the top alone, so every
