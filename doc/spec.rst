@@ -547,7 +547,7 @@ Release 1.1 trims that result on the top's final database itself (``make top-tri
 
 The input port registers need hold delay for the derate on their clock path. Input delays count from a reference register's clock, and OpenSTA gives no reconvergence credit between that clock path and the port register's, so the 5% derates take about 10% of the insertion delay, with the 8 ps of hold uncertainty on top. The port path covers about 15 ps of it. The tree is kept short and matched rather than fast at one end (Design review, R16). After the stock tree the top's hold repair inserted 2,095 delay cells (run 007), and in release 1.1 2,007, of which 1,891 on the 906 input bits, two or more a bit, at a need of about 41 ps a bit at FF (run 019). The resizer mends hold in steps of a cell and stacked a second HB3xp67 wherever the first left the bit short of its margin.
 
-Each net from an input to its registers therefore gets one delay cell of its own, ahead of the registers, before the resizer mends hold (``flow/xpc_top/hold_inputs.tcl``). Of fifteen cells in order of their delay at FF, from BUFx2 SLVT (11.8 ps into 1.5 fF) to HB4xp67 RVT (47.6 ps), the first that meets hold with the flow's margin is kept, unless it leaves setup at SS under 10 ps, in which case the one before it stays. The resizer then mends what is left, to the flow's hold margin of 4 ps, and an input buffer that drives one pin is a BUFx2 in place of the BUFx6f that every port gets. On the routed top, before it mends hold on the extracted parasitics, the ECO takes out each hold cell whose loads keep 4 ps of hold without it by the cell's own early delay and a picosecond more (``flow/xpc_top/hold_recovery.tcl``). The need per bit follows the insertion delay, so the shorter clock and the one cell a bit together bring the top's hold delay cells under 1,000 (Design review, R18 and R22).
+Each net from an input to its registers therefore gets one delay cell of its own, ahead of the registers, before the resizer mends hold (``flow/xpc_top/hold_inputs.tcl``). Of fifteen cells in order of their delay at FF, from BUFx2 SLVT (11.8 ps into 1.5 fF) to HB4xp67 RVT (47.6 ps), the first that meets hold with the flow's margin is kept, unless it leaves setup at SS under 10 ps, in which case the one before it stays. The resizer then mends what is left, to the flow's hold margin of 4 ps, and an input buffer that drives one pin is a BUFx2 in place of the BUFx6f that every port gets. On the routed top, once it has trimmed the branches' chains and before it mends hold on the extracted parasitics, the ECO takes out each hold cell whose loads keep 4 ps of hold without it by the cell's own early delay and a picosecond more (``flow/xpc_top/hold_recovery.tcl``). Before the trims the strips' registers can sit 25 to 28 ps late against the lanes' registers at FF, and the routed stage's hold repair, which reads them there, stacks cells on their input bits that the trimmed clock does not need (run 022). The need per bit follows the insertion delay, so the shorter clock and the one cell a bit together bring the top's hold delay cells under 1,000 (Design review, R18 and R22).
 
 A trunk rooted at one end of the spine cannot meet the window at both corners. The port registers of the north and south strips are about 620 µm apart along the spine. On M5 the RC part of a repeated wire is about 17 ps per 100 µm (0.5 × 19.3 Ω/µm × 0.172 fF/µm × (100 µm)², from the platform's layer RC), which is about 105 ps over that distance and does not change with corner. Buffer delay at FF is about half of its SS value (BUFx4 at 11.5 fF, 25 ps against 50 ps). A trunk balanced at SS by buffers on its short branches is therefore off by about 55 ps at FF, and by more on lower layers (planning estimates).
 

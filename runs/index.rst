@@ -214,6 +214,14 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 0
      - not run
      - not read
+   * - 022
+     - top
+     - release 1.2's top on lane build 5 of run 021, through routing and its ECO in a working folder: 1,158 hold cells behind untrimmed branches, 914 with the ECO's removal after its trims
+     - +134.7 / 0 before the ECO
+     - -6.8 before the ECO
+     - 0
+     - 0 in the ECO's routing
+     - not read
    * - flat
      - both
      - ``make views`` on run 017 (``make check-flat-timing``: +34.3 / +4.1)

@@ -50,7 +50,7 @@ Release 1.2 keeps the RTL, the testbench, the reference model, the modes, the fl
 
 - The top's trunks, branches and taps are SLVT, and every branch ends at the distance of the farthest row, 232.7 µm in four hops of BUFx16f, where release 1.1 ran 314.2 µm in six. The strips' taps stand at that distance, and their chains and trees cover the rest.
 - The lane's tree, clock gates and pin and SRAM clock buffers, and the top's chains and the trees below them, are LVT, and the chains are buffers like the lane's tree, so that the spine's leaves scale between SS and FF as the lanes do. The lane's tree loses the tree builder's split buffer and its dummy loads.
-- Each net from an input of the top gets one delay cell sized to its hold need, hold is repaired to 4 ps, input buffers that drive one pin are BUFx2, and the ECO takes out the hold cells that the extracted timing no longer needs.
+- Each net from an input of the top gets one delay cell sized to its hold need, hold is repaired to 4 ps, input buffers that drive one pin are BUFx2, and the ECO takes out the hold cells that the extracted timing no longer needs once it has trimmed the branches.
 - The lane's flow constraints take the sign-off's chain hop budgets (650 ps in, 700 ps out). `make check-clock-skew` also fails above 560 ps at SS or 315 ps at FF of `clk`'s flat mean, or above release 1.1's `ring_clk`, and `make check-hold-cells` fails above 1,000 hold delay cells at the top. Both sign-off configurations hold their level's power to release 1.1's with a `[[goal]]`.
 - Release 1.1's trim stage is not part of release 1.2's flow; it is rebuilt from release 1.1's commit.
 
