@@ -541,7 +541,7 @@ Port budgets at both levels count from the mean clock arrival at the registers o
 
 With the structure above, the lanes' clock pins are reached within 12.9 ps of each other at SS (370.4 to 383.3 ps), and the mean arrival at the lanes' registers is 5.2 ps ahead of the spine's at SS and 3.3 ps behind it at FF (flow report of run 012). The insertion delay at the spine's registers is 700.9 ps at SS and 389.2 ps at FF. The stock tree of runs 007 and 008 had reached the lanes of rows 0 and 3 about 100 ps after those of rows 1 and 2, with 647.0 ps at SS. Those are the flow's figures on placement parasitics. The window as built is given in the table above.
 
-The taps are balanced on placement parasitics, and extraction of the routed top moves the branches by up to 25.6 ps against the lanes' registers (run 015: north strip 25.6 ps, south strip 18.1 ps, row 1 13.5 ps, row 0 12.6 ps). The top's ECO therefore sizes the last two cells of each branch's delay chain again on extracted parasitics, in turn and twice, for the least distance of the branch's port registers from the lanes' registers at SS and FF. A branch still more than 6 ps off gets one more delay cell ahead of the last where that helps, and a chain of one cell, as the ring root's, gets it ahead of that cell. In run 015 six of the seven branches took one, and every branch then lies within 8.7 ps, measured in the ECO's session before its nets are routed again. The routing that follows moved row 0's branch by about 4 ps at SS, to 12.5 ps late against the block's mean in the flat timing, over the top's share of 12 ps (run 015).
+The taps are balanced on placement parasitics, and extraction of the routed top moves the branches by up to 25.6 ps against the lanes' registers (run 015: north strip 25.6 ps, south strip 18.1 ps, row 1 13.5 ps, row 0 12.6 ps). The top's ECO therefore sizes the last two cells of each branch's delay chain again on extracted parasitics, in turn and twice, for the least distance of the branch's port registers from the lanes' registers at SS and FF. A branch still more than 6 ps off gets one more delay cell ahead of the last where that helps, and a chain of one cell, as the ring root's, gets it ahead of that cell. In run 015 six of the seven branches took one, and every branch then lies within 8.7 ps, measured in the ECO's session before its nets are routed again. The routing that follows moved row 0's branch by about 4 ps at SS, to 12.5 ps late against the block's mean in the flat timing, over the top's share of 12 ps (run 015). From release 1.2 the ECO also moves a register whose clock pin lies more than 40 µm from the buffer that drives it next to that buffer, since the wire alone breaks the clock slew limit: the placer left a synchronizer register that fans out to several rows 74 µm from its leaf buffer, at 73.6 ps at TT against 60 ps (run 022).
 
 Release 1.1 trims that result on the top's final database itself (``make top-trim``). The last two cells of each branch's chain take whichever of their three threshold-voltage flavors (R, L, SL) brings the branch's port registers nearest the lanes' mean arrival at SS and FF, read on that database's own extraction, with the lanes' pin slew counted as in the ECO. All nine combinations are tried for each branch, and a branch that none improves keeps its cells. A flavor has the footprint, pins and pin shapes of the others, so no wire is routed again and the reading after the swap is the final one. Seven of the 14 cells changed, and row 0's branch went from 12.5 ps late at SS to within 7.5 ps at either corner. Every branch then lies within 8.7 ps, and a new extraction of the trimmed database reads each branch as the trim did (run 017).
 

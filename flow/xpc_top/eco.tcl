@@ -265,6 +265,35 @@ foreach inst $changed {
   }
 }
 
+# The placer can leave a register that fans out to several rows between them, far from every
+# buffer of its tree, and the wire to its clock pin then breaks the clock slew limit (73.6 ps at
+# TT on a register 74 um from its leaf buffer, run 022). A register whose clock pin lies more than
+# this from the pin of the buffer that drives it moves next to that buffer, where the detailed
+# placement below finds it a site; its nets are routed again.
+set far_clock_pin 40.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$clock_pin getAvgXY] ok x y
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance <= $far_clock_pin} continue
+  lassign [[$driver getInst] getLocation] to_x to_y
+  $inst setLocation $to_x $to_y
+  lappend changed $inst
+  utl::report [format "Register %s moved next to its clock buffer %s, %.1f um away" [$inst getName] \
+    [[$driver getInst] getName] $distance]
+}
+
 # Flat timing across both levels reads hold a few picoseconds worse than the top alone, so every
 # hold endpoint is brought to this margin (ps), where setup allows.
 set hold_margin 4.0
