@@ -131,9 +131,9 @@ Clocks
 
 ``clk`` and ``ring_clk`` enter on the west edge, level with the channel between rows 1 and 2. Each runs along that channel to a branch point at the middle of the spine, from where matched branches reach a tap at each row and the north and south strips (Specification, *Clock distribution*). The registers of the spine are balanced against the lanes' registers, whose insertion delay the partition's views carry.
 
-Port budgets count from the mean clock arrival at the block's registers, and the Liberty timing model of the top includes that insertion delay. It is 703.9 ps at SS and 396.1 ps at FF on average over the block's 28,235 registers on ``clk`` (flat timing of run 017). A chip clock that is balanced to this block should be balanced to the mean arrival of its Liberty view.
+Port budgets count from the mean clock arrival at the block's registers, and the Liberty timing model of the top includes that insertion delay. It is 440.2 ps at SS and 286.2 ps at FF on average over the block's 28,235 registers on ``clk``, and 312.2 ps and 215.3 ps over its 884 registers on ``ring_clk`` (flat timing of run 023, release 1.2, with the SDC's driving cell on the clock ports). Release 1.1's block took 703.9 ps and 396.1 ps for ``clk`` (run 017), so a chip clock balanced to release 1.1 must be brought about 264 ps later at SS and 110 ps later at FF for release 1.2. A chip clock that is balanced to this block should be balanced to the mean arrival of its Liberty view.
 
-The registers on port paths sit within 30 ps of their clock's mean arrival, at SS and at FF, across both levels. Flat timing of run 017 measures 11.0 ps at SS and 12.3 ps at FF for ``clk``, and 1.1 ps and 2.1 ps for ``ring_clk``. The top's own registers keep within 9.0 ps of the block's mean, inside its share of 12 ps.
+The registers on port paths sit within 30 ps of their clock's mean arrival, at SS and at FF, across both levels. Flat timing of run 023 measures 10.4 ps at SS and 7.5 ps at FF for ``clk``, and 3.7 ps and 7.3 ps for ``ring_clk``. The top's own registers and the lanes' means keep within 7.2 ps of the block's mean, inside its share of 12 ps.
 
 Resets
 ------
@@ -255,11 +255,12 @@ The lane's Liberty views limit the slew at every pin to 320 ps at the outputs an
 What was not checked
 --------------------
 
-* The top's drop analysis loads each lane at 30.4 mW, the lane's own power with each memory at the specification's 1.2 mW. Run 012 draws 44.8 to 45.9 mA through the vias over each lane and measures 0.87% on VDD and 0.98% on VSS.
+* The top's drop analysis loads each lane at 30.31 mW, the lane's own sign-off power with each memory at the specification's 1.2 mW (129.61 mW in run 023) less the 99.3 mW that the memories' view adds. Run 023 measures 0.98% at the top and 0.66% in the lane.
 * Every figure through a memory rests on its typical-only timing view, derated by 10%, and is an estimate. In the lane's own drop analysis each memory draws its Liberty power of about 5.5 mW with the specification's 1.2 mW added, which is more than the specification assumes.
 * DRC ran on the windows of the die that sign-off draws (36 of 150 in the lane, run 009), and its markers lie in rules that stock blocks break too.
-* DRC of the top ran on 325 of its 1,625 windows, which need not include the seven cells whose threshold voltage the trim of release 1.1 swapped.
+* DRC of the top ran on 325 of its 1,625 windows (run 023).
+* The top's hold margin at FF is +1.9 ps in its sign-off and +0.3 ps in the flat timing, on input bits into the north strip's registers (run 023).
 * The top's reset crossings into the lanes are taken on their reason, because each lane synchronizes both resets inside, which the lane's own sign-off checks.
 * The drop in the bumps, the package and the chip grid above M9 is outside the block and is not analysed.
 
-Release 1.1 is signed off: run 017 gives SIGNOFF PASS at both levels, every one of the project's own checks passes, and the pending list is empty.
+Release 1.2 is signed off: run 023 gives SIGNOFF PASS at both levels, every one of the project's own checks passes, and the pending list is empty.

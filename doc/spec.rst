@@ -480,7 +480,7 @@ The block's clock latency is the mean arrival of ``clk`` at its 28,235 registers
    * - Segment
      - Release 1.1 (run 019)
      - Budget
-     - Working build (run 021)
+     - Release 1.2 (run 023)
    * - Port and the SDC's driving cell
      - 7.2 / 3.9
      - 7 / 4
@@ -488,25 +488,25 @@ The block's clock latency is the mean arrival of ``clk`` at its 28,235 registers
    * - Trunk, two BUFx24
      - 93.1 / 59.1
      - 80 / 60
-     - 68.4 / 50.3
+     - 68.6 / 50.5
    * - Branch and tap
      - 276.1 / 160.4
      - 160 / 110
-     - 124.9 / 91.4
+     - 126.8 / 92.6
    * - Lane pin buffer
      - 40.1 / 22.0
      - 25 / 15
-     - 30.2 / 18.5
+     - 30.8 / 19.1
    * - Lane trees, clock gates, leaves and the ECO's leaf cells
      - 287.2 / 151.2
      - 190 / 120
-     - 200.1 / 117.4
+     - 205.8 / 119.6
    * - Block mean
      - 703.9 / 396.1
      - 462 / 309
-     - 431.7 / 281.8
+     - 440.2 / 286.2
 
-The budget keeps 98 ps at SS and 6 ps at FF against the limits, with room for routing and extraction, which moved release 1.1's lane from 320.8 to 328.3 ps at SS and from 168.9 to 173.6 ps at FF. The last column is ``make clock-breakdown`` on a working build of both levels, flat, routed and extracted, with an earlier lane whose history rows had one buffer each (run 021). The lane as it now stands reads 2.5 ps later at FF on its own report. Four changes against release 1.1 make up the saving, each measured first at the tree stage on placement parasitics (run 020):
+The budget keeps 98 ps at SS and 6 ps at FF against the limits, with room for routing and extraction, which moved release 1.1's lane from 320.8 to 328.3 ps at SS and from 168.9 to 173.6 ps at FF. The last column is ``make clock-breakdown`` on release 1.2's databases, flat, routed and extracted, the segments' shares of the mean arrival at the lanes' 25,408 registers on ``clk``, and the block's mean over all 28,235 (the final databases of run 023, to which a working build of run 022 with the same scripts is identical). The lane pin buffer and the lane's trees run 5.8 ps and 15.8 ps over their budgets at SS, and the trunk, branches and taps 44.6 ps under theirs, so the mean stays 119.8 ps under the limit at SS and 28.8 ps under it at FF. Four changes against release 1.1 make up the saving, each measured first at the tree stage on placement parasitics (run 020):
 
 * The top's trunks, branches and taps are SLVT BUFx24 and BUFx16f. Every register's arrival passes through them, and they are about 50 cells. An SLVT BUFx8 into 10 fF takes 28.8 ps at SS and 18.6 ps at FF, against 43.5 ps and 25.2 ps in RVT and 34.3 ps and 21.0 ps in LVT (the kit's Liberty).
 * The lane's tree buffers, pin and SRAM clock buffers and clock gates are LVT, and so are the top's delay chains and the trees below them, so that a spine leaf scales between corners as the lanes do. SLVT there would take another 9 ps off the lane at FF, but its internal power drew the lane 0.8 mW over its goal (Design review, R23).
@@ -528,22 +528,22 @@ Port budgets at both levels count from the mean clock arrival at the registers o
      - Run
    * - Lane partition
      - 18 ps
-     - 11.3 ps at SS, 10.4 ps at FF (``ring_clk`` 11.1 and 10.0 ps)
-     - run 017, ``make check-clock-skew``
+     - 5.6 ps at SS, 7.1 ps at FF (``ring_clk`` 9.2 and 8.0 ps); release 1.1: 11.3 and 10.4 ps
+     - run 023, ``make check-clock-skew``
    * - Top (lanes' means, spine registers at ports and lane pins)
      - 12 ps
-     - 9.0 ps at SS, 7.5 ps at FF; ``ring_clk`` 9.0 and 6.5 ps (release 1.0, run 015: 12.5 ps at SS, row 0's branch)
-     - run 017, ``make check-clock-skew``
+     - 6.4 ps at SS, 7.2 ps at FF; ``ring_clk`` 5.6 and 7.3 ps; release 1.1: 9.0 and 7.5 ps (release 1.0, run 015: 12.5 ps at SS, row 0's branch)
+     - run 023, ``make check-clock-skew``
    * - Flat, both levels
      - 30 ps
-     - 11.0 ps at SS, 12.3 ps at FF (``ring_clk`` 1.1 and 2.1 ps)
-     - run 017, ``make check-clock-skew``
+     - 10.4 ps at SS, 7.5 ps at FF (``ring_clk`` 3.7 and 7.3 ps); release 1.1: 11.0 and 12.3 ps
+     - run 023, ``make check-clock-skew``
 
 With the structure above, the lanes' clock pins are reached within 12.9 ps of each other at SS (370.4 to 383.3 ps), and the mean arrival at the lanes' registers is 5.2 ps ahead of the spine's at SS and 3.3 ps behind it at FF (flow report of run 012). The insertion delay at the spine's registers is 700.9 ps at SS and 389.2 ps at FF. The stock tree of runs 007 and 008 had reached the lanes of rows 0 and 3 about 100 ps after those of rows 1 and 2, with 647.0 ps at SS. Those are the flow's figures on placement parasitics. The window as built is given in the table above.
 
 The taps are balanced on placement parasitics, and extraction of the routed top moves the branches by up to 25.6 ps against the lanes' registers (run 015: north strip 25.6 ps, south strip 18.1 ps, row 1 13.5 ps, row 0 12.6 ps). The top's ECO therefore sizes the last two cells of each branch's delay chain again on extracted parasitics, in turn and twice, for the least distance of the branch's port registers from the lanes' registers at SS and FF. A branch still more than 6 ps off gets one more delay cell ahead of the last where that helps, and a chain of one cell, as the ring root's, gets it ahead of that cell. In run 015 six of the seven branches took one, and every branch then lies within 8.7 ps, measured in the ECO's session before its nets are routed again. The routing that follows moved row 0's branch by about 4 ps at SS, to 12.5 ps late against the block's mean in the flat timing, over the top's share of 12 ps (run 015). From release 1.2 the ECO also moves a register whose clock pin lies more than 40 µm from the buffer that drives it next to that buffer, since the wire alone breaks the clock slew limit: the placer left a synchronizer register that fans out to several rows 74 µm from its leaf buffer, at 73.6 ps at TT against 60 ps (run 022).
 
-Release 1.1 trims that result on the top's final database itself (``make top-trim``). The last two cells of each branch's chain take whichever of their three threshold-voltage flavors (R, L, SL) brings the branch's port registers nearest the lanes' mean arrival at SS and FF, read on that database's own extraction, with the lanes' pin slew counted as in the ECO. All nine combinations are tried for each branch, and a branch that none improves keeps its cells. A flavor has the footprint, pins and pin shapes of the others, so no wire is routed again and the reading after the swap is the final one. Seven of the 14 cells changed, and row 0's branch went from 12.5 ps late at SS to within 7.5 ps at either corner. Every branch then lies within 8.7 ps, and a new extraction of the trimmed database reads each branch as the trim did (run 017).
+Release 1.1 trims that result on the top's final database itself (``make top-trim``). The last two cells of each branch's chain take whichever of their three threshold-voltage flavors (R, L, SL) brings the branch's port registers nearest the lanes' mean arrival at SS and FF, read on that database's own extraction, with the lanes' pin slew counted as in the ECO. All nine combinations are tried for each branch, and a branch that none improves keeps its cells. A flavor has the footprint, pins and pin shapes of the others, so no wire is routed again and the reading after the swap is the final one. Seven of the 14 cells changed, and row 0's branch went from 12.5 ps late at SS to within 7.5 ps at either corner. Every branch then lies within 8.7 ps, and a new extraction of the trimmed database reads each branch as the trim did (run 017). Release 1.2 has no trim stage: its ECO trims the chains on the routed top's extraction, and brings the branches of ``clk`` within 6.7 ps of the lanes' registers and ``ring_clk``'s within 8.0 ps, from up to 27.9 ps before (run 023).
 
 The input port registers need hold delay for the derate on their clock path. Input delays count from a reference register's clock, and OpenSTA gives no reconvergence credit between that clock path and the port register's, so the 5% derates take about 10% of the insertion delay, with the 8 ps of hold uncertainty on top. The port path covers about 15 ps of it. The tree is kept short and matched rather than fast at one end (Design review, R16). After the stock tree the top's hold repair inserted 2,095 delay cells (run 007), and in release 1.1 2,007, of which 1,891 on the 906 input bits, two or more a bit, at a need of about 41 ps a bit at FF (run 019). The resizer mends hold in steps of a cell and stacked a second HB3xp67 wherever the first left the bit short of its margin.
 
