@@ -45,3 +45,34 @@ strips late, and took out 43 cells. It now runs after them: the trims, the remov
 incremental router, which is told of every net that the trims or the removal changed by connecting
 the net's pins again (``flow/xpc_top/eco.tcl``). On the same routed top the ECO then took out 244
 of 1,158 cells and found no hold endpoint under 4 ps.
+
+Sign-off on the working top
+---------------------------
+
+``signoff run signoff/xpc_top.toml`` on the top with the first change alone (removal after the
+trims) passed ``lock``, ``size``, ``structure``, ``design``, ``placement``, ``crossings``,
+``electrical``, ``parasitics``, ``corners``, ``slack``, ``constrained``, ``exceptions``, ``grid``,
+``sdc``, ``equiv``, ``power``, ``rtl``, ``lvs``, ``macros``, ``coverage``, ``routing``, ``ir``,
+``bench``, ``gatesim`` and ``mutants``, and failed ``clocks`` on one pin::
+
+    FAIL  clocks       14 of 16 items passed, 191 s
+            fail slew/func/TT: 73.615 ps (at most 60), u_spine.u_err_enable_sync.sync_out[5]$_DFF_P_/CLK; 1 of 2863 pins over
+
+It was stopped before ``drc`` and the later checks, to free memory for the clean run beside it.
+The register is a synchronizer output that fans out to the error rows of several lanes. The placer
+left it at y = 463.7 µm, between rows 0 and 1, and the tree builder hung it on row 1's leaf buffer
+``clkbuf_4_9_0_clk_row1`` at y = 392.2 µm, 74.0 µm of wire away. Of the 2,863 registers of the
+spine, two sit more than 35 µm from the buffer that drives their clock (this one and
+``sync_out[7]``, 53.8 µm), and 2,861 within 40 µm.
+
+The ECO now moves a register whose clock pin lies more than 40 µm from its clock buffer next to
+that buffer, and routes its nets again. On the same routed top it moved both, and
+``signoff run --only clocks,slack`` then passed both::
+
+    PASS  slack        30 of 30 items passed, 90 s
+    PASS  clocks       16 of 16 items passed, 207 s
+    figures: period_ns=1 setup_slack_ns=0.16695 hold_slack_ns=0.001919
+
+The top's hold in sign-off is +1.9 ps at FF, on ``sym_data[50]`` into the north strip's
+``sym_s1_data[50]`` (reference register on row 1's branch), where the ECO's own extraction read
+every endpoint at 4 ps or more. Release 1.1's top read +6.5 ps.

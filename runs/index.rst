@@ -222,6 +222,38 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 0
      - 0 in the ECO's routing
      - not read
+   * - 023
+     - lane
+     - release 1.2: ``make signoff SIGNOFF_ARGS=--record`` from an empty build beside the lock, SIGNOFF PASS xpc_lane
+     - +15.6 / 0
+     - +4.2
+     - 0
+     - 0 in sign-off's sample
+     - 2,396
+   * - 023
+     - top
+     - release 1.2: the same run, SIGNOFF PASS xpc_top; every project check passes (``make signoff: every step passed``)
+     - +166.9 / 0
+     - +1.9
+     - 0
+     - 0 in sign-off's sample
+     - 2,106 (spine)
+   * - 024
+     - both
+     - release 1.2: a second ``make signoff`` from a fresh clone of the same code, in one invocation; the same databases and figures as run 023, ``record`` failed against release 1.1's recorded figures in that clone
+     - +15.6 / 0 (lane), +166.9 / 0 (top)
+     - +4.2 (lane), +1.9 (top)
+     - 0
+     - 0 in sign-off's sample
+     - 2,396 (lane), 2,106 (spine)
+   * - flat
+     - both
+     - ``make views`` on run 023 (``make check-flat-timing``: +15.6 / +0.3)
+     - +15.6 / 0
+     - +3.1
+     - not applicable
+     - not applicable
+     - not applicable
    * - flat
      - both
      - ``make views`` on run 017 (``make check-flat-timing``: +34.3 / +4.1)
