@@ -4,7 +4,7 @@ Stromboli-XPC is the cross-lane crosstalk precompensator slice of a PAM4 optical
 
 ![Routed top level, run 023 (release 1.2)](runs/xpc_top.png)
 
-Release 1.2 is the current release, and it is signed off as a whole. In run 023, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` beside the specification's lock, the lane's sign-off ends `SIGNOFF PASS xpc_lane`, the top's ends `SIGNOFF PASS xpc_top`, and every one of the project's own checks passes on the top's final database. Release 1.2 shortens the block's clock at both levels and gives each input bit of the top one hold delay cell sized to its need (Specification, *Clock latency*); its plan was reviewed before the rebuild (Design review, R18 to R25). Its figures come from commit `8ef6fca`, and the section *Release 1.2* below says how to rebuild it and what changed since release 1.1. The RTL is frozen; the one change since the first full pass, the history's read select decoded a cycle earlier, came from the lane's sign-off (run 009).
+Release 1.2 is the current release, and it is signed off as a whole. In run 023, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` beside the specification's lock, the lane's sign-off ends `SIGNOFF PASS xpc_lane`, the top's ends `SIGNOFF PASS xpc_top`, and every one of the project's own checks passes on the top's final database. Release 1.2 shortens the block's clock at both levels and gives each input bit of the top one hold delay cell sized to its need (Specification, *Clock latency*); its plan was reviewed before the rebuild (Design review, R18 to R25). Its figures come from the code of commit `8ef6fca`, it is the commit `e955089`, and the section *Release 1.2* below says how to rebuild it and what changed since release 1.1. The RTL is frozen; the one change since the first full pass, the history's read select decoded a cycle earlier, came from the lane's sign-off (run 009).
 
 Figures come from the runs named, whose records are in `runs/`. Figures through an SRAM rest on its typical-only view and are estimates.
 
@@ -57,7 +57,7 @@ Release 1.2 keeps the RTL, the testbench, the reference model, the modes, the fl
 - The lane's flow constraints take the sign-off's chain hop budgets (650 ps in, 700 ps out). `make check-clock-skew` also fails above 560 ps at SS or 315 ps at FF of `clk`'s flat mean, or above release 1.1's `ring_clk`, and `make check-hold-cells` fails above 1,000 hold delay cells at the top. Both sign-off configurations hold their level's power to release 1.1's with a `[[goal]]`, and the top loads each lane at 30.31 mW, the new lane's 129.61 mW less the SRAM view's 99.3 mW.
 - Release 1.1's trim stage is not part of release 1.2's flow; it is rebuilt from release 1.1's commit.
 
-The figures above come from run 023, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` beside the specification's lock (3 hours 17 minutes with other runs beside it). Beside the lock, `signoff run --release` on run 023's databases ended `SIGNOFF PASS xpc_lane: 29 passed` and `SIGNOFF PASS xpc_top: 30 passed` (`runs/023-release-1.2.rst`). Run 024 repeated `make signoff` from a fresh clone of `8ef6fca`, as a new user would. Its lane and top final databases have the same SHA-256 as run 023's, and every sign-off figure equals run 023's. Its sign-offs failed `record` only, and the top's also `levels`, which reads the lane's verdict. That clone's `runs/signoff.csv` still held release 1.1's figures, since run 023's figures were committed after it (cell area 2,396.4 against 2,461.9 µm² in the lane; cell area, setup slack and wire length at the top). Its six project checks passed, with every line equal to run 023's, and it ended `make signoff: missed xpc_lane xpc_top` after 3 hours 15 minutes. A clone of the commit that declares release 1.2 carries run 023's figures, which are what the release runs above compared with. Release 1.2 is the commit that declares it in this README; its code is that of `8ef6fca`, and later commits change documents and records only. To rebuild and judge it: in a fresh clone, `git checkout` that commit and `make signoff` with an empty `build/`.
+The figures above come from run 023, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` beside the specification's lock (3 hours 17 minutes with other runs beside it). Beside the lock, `signoff run --release` on run 023's databases ended `SIGNOFF PASS xpc_lane: 29 passed` and `SIGNOFF PASS xpc_top: 30 passed` (`runs/023-release-1.2.rst`). Run 024 repeated `make signoff` from a fresh clone of `8ef6fca`, as a new user would. Its lane and top final databases have the same SHA-256 as run 023's, and every sign-off figure equals run 023's. Its sign-offs failed `record` only, and the top's also `levels`, which reads the lane's verdict. That clone's `runs/signoff.csv` still held release 1.1's figures, since run 023's figures were committed after it (cell area 2,396.4 against 2,461.9 µm² in the lane; cell area, setup slack and wire length at the top). Its six project checks passed, with every line equal to run 023's, and it ended `make signoff: missed xpc_lane xpc_top` after 3 hours 15 minutes. A clone of the commit that declares release 1.2 carries run 023's figures, which are what the release runs above compared with. Release 1.2 is the commit `e955089`, which declares it and carries run 023's recorded figures; its code is that of `8ef6fca`, and later commits change documents and records only. To rebuild and judge it: in a fresh clone, `git checkout e955089` and `make signoff` with an empty `build/`.
 
 ## Release 1.1
 
