@@ -32,6 +32,9 @@ read_spef $::env(FLAT_SPEF)
 set ::clock_tree_built 1
 source constraints/xpc_top_func.sdc
 
+# The top's constraints know no SRAM, so the lane's environment is added for the SRAM's 10% derate.
+source constraints/xpc_environment.sdc
+
 # a bad case from tests/cases may change the design in memory
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
