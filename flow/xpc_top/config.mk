@@ -69,7 +69,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 export SCAN_BAND = 5.0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/report_place.tcl
 
-# Every port gets a BUFx6f, which the dac outputs need to stay within the 50 ps that the lane's
+# Every port gets a BUFx6f, which the dac outputs need to stay within the 150 ps that the lane's
 # output budget leaves for the strip. An input's buffer that drives one pin becomes a BUFx2 ahead
 # of the clock tree, whose few picoseconds more count toward the input's hold.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_R
