@@ -25,7 +25,7 @@ The architecture was reviewed before any design work by working concrete cases t
    * - R3
      - A packet that arrived while a node sent its 5-byte response through its single forwarding register was lost. A busy node could owe two responses, and a node in ring reset could not answer.
      - medium
-     - Each node has a 5-byte holding buffer and responds only at packet boundaries. A request to a busy node or to a node whose core domain is in reset is rewritten into its error response as it passes. A ring reset discards the ring's packets, as the Interface specification states.
+     - Each node has a 5-byte holding buffer and responds only at packet boundaries. A request to a busy node is rewritten into its error response as it passes, and a request taken while the node's core domain is in reset, judged at its last byte, is answered with an error response. A ring reset discards the ring's packets, as the Interface specification states.
      - ``ring_flood``, with the delay of through-traffic at a responding node and the draining of its holding buffer by idle bytes and by a request that the node takes
    * - R4
      - A core reset between the accumulator write and the table write cleared the broadcast register, so the table copies kept the old byte while the accumulator held the new value.

@@ -119,7 +119,7 @@ Latency and alignment
 
 Symbols sampled at edge *k* give DAC codes seen at edge *k* + 8, in every lane and for every phase. The latency is exactly 8 cycles, without exception, so the lanes stay aligned with each other and with the neighbouring slices.
 
-The observation receiver must observe the same phase sequence as the lanes. It restarts the sequence at ``SEQUENCE.start`` on the first valid cycle after ``sym_valid`` was low, and on all remaining cycles, valid or not, advances it by ``SEQUENCE.step`` modulo 16. ``OBS_LATENCY`` is set to *m* − *k* − 1, where *k* is the edge at which a symbol is sampled on ``sym_data`` and *m* the edge at which its error is sampled on ``err_data``. The allowed loop is therefore 2 to 129 cycles.
+The observation receiver must observe the same phase sequence as the lanes. It restarts the sequence at ``SEQUENCE.start`` on the first valid cycle after ``sym_valid`` was low, and on all remaining cycles, valid or not, advances it by ``SEQUENCE.step`` modulo 16. ``OBS_LATENCY`` is set to *m* − *k* − 1, where *k* is the edge at which a symbol is sampled on ``sym_data`` and *m* the edge at which its error is sampled on ``err_data``. The allowed loop is therefore 2 to 129 cycles. A core reset also restarts every lane's sequence, which the receiver cannot see, so after a core reset ``sym_valid`` must be low for at least one cycle before learning is enabled.
 
 Pass-through bus
 ----------------

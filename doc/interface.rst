@@ -331,11 +331,11 @@ The root is position 0 and lanes 0 to 7 are positions 1 to 8, in ring order. The
 * hop 1 to 8: the hop is decremented and the packet forwarded,
 * at the root only, hop 9 to 15: the header is rewritten to {hop, ``0xF``} and the packet forwarded as an error response.
 
-A lane node takes a request for it when it is idle. It removes the request from the ring, does the access and later sends one response with hop 0. If the lane's core domain is in reset when the request's last byte arrives, or enters reset before the access is done, the response is an error response. The core reset level reaches the node through a synchronizer, so the node sees a core reset up to 3 ``ring_clk`` cycles late, which is why it is judged at the last byte and not at the header. A request for a lane node that is busy, or with an unknown op, is rewritten as it passes into {0, ``0xF``}, keeping the rest of its bytes. The root answers requests for its own registers in place, replacing the data bytes of a read with the read data, so it needs no holding buffer. Its responses carry hop 0, and its unlisted addresses read 0 and ignore writes, as in a lane. An error response keeps the address and data bytes of its request.
+A lane node takes a request for it when it is idle. It removes the request from the ring, does the access and later sends one response with hop 0. If the lane's core domain is in reset when the request's last byte arrives, or enters reset before the access is done, the response is an error response. The core reset level reaches the node through a synchronizer, so the node sees a core reset up to 3 ``ring_clk`` cycles late, which is why it is judged at the last byte and not at the header. A request for a lane node that is busy, or with an unknown op, is rewritten as it passes into {0, ``0xF``}, keeping the rest of its bytes. A lane node is busy from the header of a request that it takes until the cycle in which the last byte of its response leaves, that cycle included. The root answers requests for its own registers in place, replacing the data bytes of a read with the read data, so it needs no holding buffer. A request for the root with an unknown op is rewritten into {0, ``0xF``} as it passes, keeping the rest of its bytes. Its responses carry hop 0, and its unlisted addresses read 0 and ignore writes, as in a lane. An error response keeps the address and data bytes of its request.
 
-A node forwards through-traffic through one register. It sends its own response only at a packet boundary, when its holding buffer is empty. Through-traffic that arrives while the response leaves is held in a 5-byte buffer and follows it, in its own order. While the buffer holds bytes, the node sends the oldest of them in every cycle and adds every arriving byte of through-traffic to the buffer. The buffer therefore shrinks by one byte for each idle byte that arrives and for each byte of a request that the node takes, and a byte of through-traffic leaves the node as many cycles late as the buffer held bytes when it arrived. Responses of one node leave in the order of its requests, and the host may match responses by order and address.
+A node forwards through-traffic through one register. Through-traffic sampled on ``ring_in`` at edge *m* is seen on ``ring_out`` at edge *m* + 10, plus any cycles that it waits in holding buffers. It sends its own response only at a packet boundary, when its holding buffer is empty. Through-traffic that arrives while the response leaves is held in a 5-byte buffer and follows it, in its own order. While the buffer holds bytes, the node sends the oldest of them in every cycle and adds every arriving byte of through-traffic to the buffer. The buffer therefore shrinks by one byte for each idle byte that arrives and for each byte of a request that the node takes, and a byte of through-traffic leaves the node as many cycles late as the buffer held bytes when it arrived. Responses of one node leave in the order of its requests, and the host may match responses by order and address.
 
-The host keeps one request outstanding. A host that sends more still gets exactly one response for every request: a second request to a busy node returns as an error response, and a request to another node is delayed at most 5 cycles at each node that inserts a response.
+The host keeps one request outstanding. With one request outstanding, the last byte of its response is seen on ``ring_out`` at most 40 ``ring_clk`` cycles after its header is sampled on ``ring_in``. A host that sends more still gets exactly one response for every request: a second request to a busy node returns as an error response, and a request to another node is delayed at most 5 cycles at each node that inserts a response.
 
 Core-domain access
 ^^^^^^^^^^^^^^^^^^

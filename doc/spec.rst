@@ -144,7 +144,7 @@ Control ring
 
 The ring runs from ``ring_in_*`` through the root (position 0) and lanes 0 to 7 (positions 1 to 8) back to ``ring_out_*``, one byte per ``ring_clk`` cycle. Packets are five bytes with the frame bit on the first, and their format and routing are given in the Interface specification, *Control ring*.
 
-Each node forwards through-traffic through one register. It takes a request whose hop count reaches zero at it when it is idle and its core domain is out of reset, and removes the request from the ring. Its response leaves at a packet boundary, and through-traffic that arrives meanwhile waits in a 5-byte holding buffer. A request for a node that is busy or whose core domain is in reset is rewritten into its error response as it passes. The root answers hop counts above 8 with an error response.
+Each node forwards through-traffic through one register. It takes a request whose hop count reaches zero at it when it is idle, and removes the request from the ring. Its response leaves at a packet boundary, and through-traffic that arrives meanwhile waits in a 5-byte holding buffer. A request for a node that is busy is rewritten into its error response as it passes, and a request taken while the core domain is in reset, judged at its last byte, is answered with an error response. The root answers hop counts above 8 with an error response.
 
 A lane node passes an access to its core domain by a four-phase request and acknowledge handshake through two-register synchronizers. Address, data and direction are held while the request is high, and the read data is held while the acknowledge is high. Each domain's reset state crosses to the other as a synchronized level, and both handshake levels are forced low while either domain is in reset. A reset therefore never looks like the completion of a handshake, which a toggle handshake could not ensure. In the core domain the access is a single-outstanding Wishbone classic cycle to the register block or to the learning unit's accumulator port.
 
@@ -684,7 +684,7 @@ The ring and scan ports are registered at the node or chain end, so both sides n
 
 The functional mode times the shift hops between lanes at the core clock. A hop shares the 1 ns cycle as 300 ps inside the sending lane, from the clock to its pin, 350 ps for the repeated wire between the partitions, and 350 ps inside the receiving lane, from its pin to the capture with setup. The chain inputs therefore have 650 ps, and the chain outputs leave 700 ps outside. The longest wire runs from the north end of a mirrored lane to the south end of the next row's lane, past two lane heights: the chains run from lane 0 in the north row to lane 7 in the south row, while each lane's chains enter at its south end and leave at its north end. In the flat timing of run 014 that wire took about 300 ps at SS with three repeaters. Inside, the last flip-flop of a chain and its pin buffer need about 220 ps, and the first flip-flop behind its pin buffer and hold delay cells about 245 ps with setup (the lane of run 014, alone at SS).
 
-The earlier budgets rested on a wire of up to 150 ps and a sending lane that might take the whole 500 ps of its output budget. The flat timing of runs 009 and 012 then exceeded the chain inputs' budget of 400 ps by up to 161.8 ps, and that of run 014 exceeded the chain outputs' budget of 500 ps by up to 27.2 ps on the diagonal hops, each time with ample flat slack. The flow's own constraints keep 400 ps at the chain inputs and 500 ps at the outputs, which leaves the inside of the lane more room than sign-off does; the lane's sign-off holds it to the budgets above.
+The earlier budgets rested on a wire of up to 150 ps and a sending lane that might take the whole 500 ps of its output budget. The flat timing of runs 009 and 012 then exceeded the chain inputs' budget of 400 ps by up to 161.8 ps, and that of run 014 exceeded the chain outputs' budget of 500 ps by up to 27.2 ps on the diagonal hops, each time with ample flat slack. The lane's flow constraints set the same 650 ps at the chain inputs and 700 ps at the outputs as its sign-off.
 
 Power
 -----
