@@ -263,4 +263,4 @@ What was not checked
 * The top's reset crossings into the lanes are taken on their reason, because each lane synchronizes both resets inside, which the lane's own sign-off checks.
 * The drop in the bumps, the package and the chip grid above M9 is outside the block and is not analysed.
 
-Release 1.2 is signed off: run 023 gives SIGNOFF PASS at both levels, every one of the project's own checks passes, and the pending list is empty.
+Release 1.3 is signed off: run 025 gives SIGNOFF PASS at both levels on the databases of release 1.2, every one of the project's own checks passes, and the pending list is empty.

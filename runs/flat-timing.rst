@@ -1,10 +1,10 @@
 Flat timing across both levels
 ==============================
 
-The hand-off views and the flat timing reports were made by ``make views`` within the ``make signoff`` of run 023 (release 1.2), from the lane's final database and the top's final database, each after its ECO. Run 017's figures, for release 1.1, follow those of run 023. Both netlists were written from these databases and both were extracted with the platform's rules. The top's SPEF and one copy of the lane's SPEF for each instance are joined into one SPEF of the block (``scripts/views_stitch.py``), in which every partition pin is an inner node of the top's net. One ``sta`` session for each mode and corner links the top's netlist to the lane's, reads that SPEF and the top's constraints as handed off, and adds the lane's environment for the memories' 10% derate. Setup is timed at SS and hold at FF. Every lane port is judged against its budget in the lane's sign-off configuration, counted from the mean clock arrival at that lane's own registers: an input at its first cells inside the lane, an output at its driver there. The ports fall into three classes in each of the eight lane contexts (spine to lane, lane to spine, lane to top port), and the top's inputs that end in the spine form a fourth. The full reports are in ``build/views/flat``: a summary table, the worst path of each class for every lane, and the 50 worst paths of each run.
+The hand-off views and the flat timing reports were made by ``make views`` within the ``make signoff`` of run 025 (release 1.3), from the lane's final database and the top's final database, each after its ECO. These databases are byte for byte those of run 023 (release 1.2), and the reports of both runs agree. Run 017's figures, for release 1.1, follow. Both netlists were written from these databases and both were extracted with the platform's rules. The top's SPEF and one copy of the lane's SPEF for each instance are joined into one SPEF of the block (``scripts/views_stitch.py``), in which every partition pin is an inner node of the top's net. One ``sta`` session for each mode and corner links the top's netlist to the lane's, reads that SPEF and the top's constraints as handed off, and adds the lane's environment for the memories' 10% derate. Setup is timed at SS and hold at FF. Every lane port is judged against its budget in the lane's sign-off configuration, counted from the mean clock arrival at that lane's own registers: an input at its first cells inside the lane, an output at its driver there. The ports fall into three classes in each of the eight lane contexts (spine to lane, lane to spine, lane to top port), and the top's inputs that end in the spine form a fourth. The full reports are in ``build/views/flat``: a summary table, the worst path of each class for every lane, and the 50 worst paths of each run.
 
-Results of run 023
-------------------
+Results of runs 025 and 023
+---------------------------
 
 .. list-table:: Whole block
    :header-rows: 1
@@ -19,7 +19,7 @@ Results of run 023
      - +242.7
      - +3.1 at ``u_spine.u_sym_fanout.sym_s1_data[50]``
 
-No lane port is over its budget at SS or FF in any of the eight places, R0 and MY, in either mode. The chain inputs between lanes take up to 580.9 ps of their 650 ps in the ``func`` mode (lane 0, ``scan_in[1]``), and the chain outputs up to 487.8 ps of their 700 ps (lane 1, ``scan_out[0]``, MY). The top's inputs that end in the spine keep +167.0 ps of setup (``err_data[36]``, 550 ps budget) and +3.1 ps of hold (``sym_data[50]``). ``make check-flat-timing`` passed on the same databases with setup +15.6 ps at SS and hold +0.3 ps at FF on its own path search, the hold on ``sym_data[50]`` too: this report's hold is 2.8 ps above the check's on the same path. The shorter clock took the flat setup margin from +30.8 ps to +15.6 ps, now on a lane's own path, and the hold margin from +4.1 ps to +0.3 ps, now on the top's input bits (README, *Open items of release 1.2*).
+No lane port is over its budget at SS or FF in any of the eight places, R0 and MY, in either mode. The chain inputs between lanes take up to 580.9 ps of their 650 ps in the ``func`` mode (lane 0, ``scan_in[1]``), and the chain outputs up to 487.8 ps of their 700 ps (lane 1, ``scan_out[0]``, MY). The top's inputs that end in the spine keep +167.0 ps of setup (``err_data[36]``, 550 ps budget) and +3.1 ps of hold (``sym_data[50]``). ``make check-flat-timing`` passed on the same databases in run 025 with setup +15.6 ps at SS and hold +0.3 ps at FF on its own path search, the hold on ``sym_data[50]`` too: this report's hold is 2.8 ps above the check's on the same path. Its session now derates the memories by 10%, as this report does, where run 023's check took 5%. The worst path launched by a memory keeps +43.1 ps at SS (``u_acc_ram1`` to ``store_sum[16]`` in each lane's learning unit), which the 5% derate read as +54.0 ps (run 025). The shorter clock took the flat setup margin from +30.8 ps to +15.6 ps, now on a lane's own path, and the hold margin from +4.1 ps to +0.3 ps, now on the top's input bits (README, *Open items of release 1.2*).
 
 Results of run 017
 ------------------

@@ -246,6 +246,22 @@ One row for each run that decided something, failed ones too. Slack is at SS for
      - 0
      - 0 in sign-off's sample
      - 2,396 (lane), 2,106 (spine)
+   * - 025
+     - both
+     - release 1.3: ``make signoff SIGNOFF_ARGS=--record`` from an empty build beside the lock on a new machine, one invocation; the databases of run 023, SIGNOFF PASS at both levels; the flat check now derates the memories by 10%
+     - +15.6 / 0 (lane), +166.9 / 0 (top)
+     - +4.2 (lane), +1.9 (top)
+     - 0
+     - 0 in sign-off's sample
+     - 2,396 (lane), 2,106 (spine)
+   * - flat
+     - both
+     - ``make views`` on run 025 (``make check-flat-timing`` with the memories at 10%: +15.6 / +0.3)
+     - +15.6 / 0
+     - +3.1
+     - not applicable
+     - not applicable
+     - not applicable
    * - flat
      - both
      - ``make views`` on run 023 (``make check-flat-timing``: +15.6 / +0.3)
