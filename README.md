@@ -51,7 +51,7 @@ Release 1.3 keeps release 1.2's RTL, testbench, constraints, flow and ECO script
 - The flat session of `make check-flat-timing`, `make check-clock-skew` and `make clock-breakdown` (`scripts/flat_load.tcl`) adds the lane's environment to the top's constraints, so that the memories, which have a typical timing view only, are derated by 10% as in sign-off and in the flat reports of `make views`. Until release 1.2 they took the top's 5%, so a read was timed at 228.9 ps at SS where the rule gives 239.8 ps, and every path launched by a memory was read about 11 ps optimistic. On run 025's databases the worst such path (`u_acc_ram1` to `store_sum[16]` in the learning unit) keeps +43.1 ps at SS, where the 5% derate read +54.0 ps; the check's worst paths are launched by registers and did not change.
 - The Interface specification gives the ring's latency for through-traffic and the longest time to a response, when a lane node's busy time ends and how the root answers an unknown op. The Specification and the Design review (R3) say that a request taken while a lane's core domain is in reset is answered with an error response, the Integration notes ask for a low `sym_valid` cycle after a core reset before learning, and the Specification gives the lane flow's chain budgets as they are.
 
-Run 025 was one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` on commit `45be7a2`, in one invocation on a newly installed machine (5 hours 35 minutes, with the release runs and a CI pre-check beside it). Both levels' final databases have the same SHA-256 as run 023's, so release 1.2 still rebuilds byte for byte. Beside the lock, `signoff run --release` on run 025's databases ended `SIGNOFF PASS xpc_lane: 29 passed` and `SIGNOFF PASS xpc_top: 30 passed`. Release 1.3 is the commit that declares it, named in the next commit of this README; its code is that of `45be7a2`, and the commits between change documents and records only. To rebuild and judge it: in a fresh clone, check out that commit and run `make signoff` with an empty `build/`.
+Run 025 was one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` on commit `45be7a2`, in one invocation on a newly installed machine (5 hours 35 minutes, with the release runs and a CI pre-check beside it). Both levels' final databases have the same SHA-256 as run 023's, so release 1.2 still rebuilds byte for byte. Beside the lock, `signoff run --release` on run 025's databases ended `SIGNOFF PASS xpc_lane: 29 passed` and `SIGNOFF PASS xpc_top: 30 passed`. Release 1.3 is the commit `f29d72b`, which declares it; its code is that of `45be7a2`, and the commits between the two change documents and records only. To rebuild and judge it: in a fresh clone, `git checkout f29d72b` and `make signoff` with an empty `build/`.
 
 ## Release 1.2
 
